@@ -18,7 +18,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 .PHONY: all synth floorplan scan pdn place stitch repair detail clock tree-repair global-route route final eco gds \
-        clock-check scan-check x-check netlist-bench utilization-check signal-layers constraints check-floorplan equiv early picture layout-picture ci bench model signoff versions clean
+        clock-check scan-check x-check netlist-bench bsdl-check utilization-check signal-layers constraints check-floorplan equiv early picture layout-picture ci bench model signoff versions clean
 
 all: gds
 
@@ -158,6 +158,17 @@ netlist-bench: $(GATE_NETLIST) $(BENCH_FILES)
 	  if grep -q 'BENCH FAIL' $(OWN_DIR)/netlist_$$test.log; then exit 1; fi; \
 	done
 
+# Boundary scan of the routed netlist as the BSDL describes it: opcodes, IDCODE, register lengths, and every
+# cell's place, function, control cell and safe value, read from the BSDL into the testbench's include file
+BSDL ?= doc/bsdl/kourou_udc.bsd
+bsdl-check: $(GATE_NETLIST) $(BSDL) scripts/bsdl.py tests/bsdl_tb.sv tb/jtag_driver.sv
+	mkdir -p $(OWN_DIR)
+	python3 scripts/bsdl.py $(BSDL) --netlist $(GATE_NETLIST) --include $(OWN_DIR)/bsdl.svh 2>&1 \
+	  | tee $(OWN_DIR)/bsdl_check.log
+	$(call SIM_GATES,bsdl_tb,+incdir+$(OWN_DIR) $(CELL_MODELS) $(GATE_NETLIST) tb/jtag_driver.sv tests/bsdl_tb.sv) \
+	  2>&1 | tee -a $(OWN_DIR)/bsdl_check.log
+	grep -q '^BSDL CHECK PASS' $(OWN_DIR)/bsdl_check.log
+
 # Cells and macros over the core of the routed design, against 52%
 utilization-check: $(LAYOUT).odb scripts/utilization_check.tcl
 	mkdir -p $(OWN_DIR)
@@ -220,7 +231,7 @@ model:
 	$(MAKE) -C model
 
 # The project's own checks on the routed, sealed and filled layout, then the whole sign-off
-signoff: gds clock-check scan-check x-check netlist-bench utilization-check signal-layers
+signoff: gds clock-check scan-check x-check netlist-bench bsdl-check utilization-check signal-layers
 	status=0; signoff run signoff/kourou_udc.toml || status=$$?; $(MAKE) current-density; exit $$status
 
 versions:
