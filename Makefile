@@ -199,6 +199,18 @@ signal-layers: $(LAYOUT).odb scripts/signal_layers.py
 	python3 scripts/signal_layers.py $(TECH_LEF) $(LAYOUT).def --top Metal5 --pad-lef $(BOND_LEF) \
 	  2>&1 | tee $(OWN_DIR)/signal_layers.log
 
+# Pinout of the routed layout, checked against the pad table, the pad ring, the BSDL's pin map and the scan chains
+IO_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef
+PINOUT_INPUTS := $(LAYOUT).def flow/pads.tcl rtl/pad_ring.sv $(BSDL) $(SCAN_CHAINS) scripts/pinout.py scripts/bsdl.py
+PINOUT = python3 scripts/pinout.py $(LAYOUT).def --lef $(IO_LEF) --lef $(BOND_LEF) --pad-table flow/pads.tcl \
+  --pad-ring rtl/pad_ring.sv --bsdl $(BSDL) --chains $(SCAN_CHAINS)
+.PHONY: pinout pinout-check
+pinout: $(PINOUT_INPUTS)
+	$(PINOUT) --write doc/pinout.rst
+pinout-check: $(PINOUT_INPUTS)
+	mkdir -p $(OWN_DIR)
+	$(PINOUT) --check doc/pinout.rst 2>&1 | tee $(OWN_DIR)/pinout_check.log
+
 # Supply current density of every grid segment and via from sign-off's IR run, against 60% of the LEF's DC limit at
 # 1.25 times the workload current; it reads the sign-off output, so it runs after the sign-off command
 .PHONY: current-density
@@ -231,7 +243,7 @@ model:
 	$(MAKE) -C model
 
 # The project's own checks on the routed, sealed and filled layout, then the whole sign-off
-signoff: gds clock-check scan-check x-check netlist-bench bsdl-check utilization-check signal-layers
+signoff: gds clock-check scan-check x-check netlist-bench bsdl-check pinout-check utilization-check signal-layers
 	status=0; signoff run signoff/kourou_udc.toml || status=$$?; $(MAKE) current-density; exit $$status
 
 versions:
