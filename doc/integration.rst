@@ -148,7 +148,9 @@ GDS         none yet                                        not built; the flow 
 LEF         none yet                                        not built
 Liberty     none yet                                        not built
 SPEF        none yet                                        not built; extraction follows routing
-BSDL        written by hand, beside the documents           exists
+BSDL        written by hand, beside the documents           exists; ``make bsdl-check`` runs it on the routed
+                                                            netlist
+pinout      ``make pinout`` from the routed DEF             ``doc/pinout.rst``; ``make pinout-check`` checks it
 ==========  ==============================================  ==================================================
 
 Figures that rest on SRAM models

@@ -3,8 +3,8 @@ The project's own checks on the routed chip
 
 These checks cover what the sign-off command does not: a scan shift through every chain, a four-state run from X in
 which no pad drive or enable stays unknown after reset, the testbench's memory BIST and boundary-scan runs on the
-routed netlist, the routed core utilization, the core clock's insertion and skew, and the signal layers of the routed
-DEF. Each has a make target, and ``make signoff`` runs them all before the sign-off command. Logs go to
+routed netlist, a boundary-scan run driven by the BSDL, the pinout, the routed core utilization, the core clock's
+insertion and skew, and the signal layers of the routed DEF. Each has a make target, and ``make signoff`` runs them all before the sign-off command. Logs go to
 ``build/owncheck``. The runs below were made on run ``routed_eco`` (1,880 um core, RTL ``0336659``), on its routed
 database, DEF, netlist and chain report, with four simulator threads. The current-density check read the currents of
 the whole sign-off run on the same layout. The simulator and router versions are in the tools' notes. The
@@ -28,6 +28,10 @@ own_x_check_netlist        ``x-check``             pass     2 s       the same 3
 own_netlist_mbist          ``netlist-bench``       pass     12 s      MBIST_STATUS 0001 after 144 us
 own_netlist_jtag           ``netlist-bench``       pass     130 s     IDCODE, BYPASS, SAMPLE, EXTEST and
                                                                       CLAMP, then 12 packets and 4 sectors
+own_bsdl_check             ``bsdl-check``          pass     3 s       103 cells, 32 opcodes and IDCODE from
+                                                                      the BSDL, 2,509 comparisons
+own_pinout                 ``pinout-check``        pass     4 s       80 pads: 58 signal, 6 VDD, 6 VSS, 10
+                                                                      I/O supply; ``doc/pinout.rst`` current
 own_utilization            ``utilization-check``   pass     2 s       51.68% against 52%                      53.67% (fail)
 own_signal_layers          ``signal-layers``       pass     1 s       48,682 nets, no wire or via above
                                                                       Metal5; 58 signal port pins, all on
@@ -63,6 +67,66 @@ Netlist runs of the testbench
 and SRAM models (the SRAM's behavioural core), at zero delay and from X, with ``+period_ns=8.695``. Both print
 ``BENCH PASS``. These are the runs that the exit criteria ask for: memory BIST and boundary scan in simulation on the
 final netlist.
+
+Boundary scan against the BSDL
+------------------------------
+
+The BSDL is written by hand, so ``make bsdl-check`` tests the routed netlist against what the file says rather than
+against a second copy of the cell order. ``scripts/bsdl.py`` reads ``doc/bsdl/kourou_udc.bsd``, fails on any statement
+or attribute that it cannot read, checks the file for consistency (cell numbers 0 to 102 exactly once, control cells
+that exist and are control cells, cells for every bit of every signal port but the TAP's, as its direction asks, a pin
+for every port) and compares its ports with the top module of ``7_eco.v``. It then writes
+``build/owncheck/bsdl.svh``: the opcodes with the length of the register each selects, the instruction capture, the
+IDCODE, and each cell's function, pin, control cell, disable value and result, and safe value. The port connections of
+``tests/bsdl_tb.sv`` are macros of that file too, so a pin that the BSDL lacks does not compile.
+
+The testbench runs ``7_eco.v`` with the kit's cell, pad and SRAM models at zero delay from X, with TCK at 10 MHz and
+the chip reset held, and the core and UTMI clocks run in reset first. It checks:
+
+* the IDCODE selected by the TAP reset, BYPASS of one bit capturing 0, and the instruction capture;
+* the instruction register length, by shifting 16 bits through it;
+* the register length of every opcode in the BSDL (EXTEST, SAMPLE and PRELOAD 103 bits, IDCODE 32, MBIST_CONTROL 4,
+  MBIST_STATUS 13, CLAMP, SCAN_MODE and 25 BYPASS opcodes one bit);
+* SAMPLE with the chip in reset: every bidirectional pin off and its control cell at the disable value, every
+  two-state output cell holding its pin, then 16 patterns on the input and bidirectional pins, in which each pin
+  carries a code of its own, captured in the cells that the BSDL names;
+* PRELOAD and EXTEST with 16 patterns in which each cell carries a code of its own: every output pin at its cell's
+  value, every three-state pin driven or at Z as its control cell says, and every input cell holding its pin (the
+  bench's value where the pin is off, the output cell's value where it is driven);
+* the safe values: every pin in the state they give, both when they are shifted in and after a TAP reset without
+  PRELOAD;
+* CLAMP driving the preloaded values, also after a data scan.
+
+::
+
+    IDCODE 04b55ffd
+    register lengths of 33 opcodes
+    ...
+    2509 checks, 103 cells, 53 pins, 33 opcodes
+    BSDL CHECK PASS
+
+The run found no difference between the BSDL and the chip. The 33 rows of opcodes include SAMPLE and PRELOAD,
+which share 00010.
+
+Pinout
+------
+
+``doc/pinout.rst`` is generated by ``scripts/pinout.py`` (``make pinout``), and ``make pinout-check`` fails unless
+the committed file is what the layout gives. The script reads the routed DEF (pad cells, bond pads, ports and the nets
+on the pad pins) and the sizes from the pad and bond-pad LEFs. It finds each pad's side from the die edge nearest to
+it, its place along the side, its bond pad in front of it and the net on both, and fails unless:
+
+* there are 58 signal pads, six VDD, six VSS and ten I/O supply pads, with a VDD and a VSS pad on every side;
+* UTMI data is on the north side, the other UTMI pins on the west, eMMC on the east, and JTAG, straps and
+  ``scan_en`` on the south, with ``core_clk`` and ``core_rst_n`` the two pads next to the southwest corner;
+* each side's order is that of the pad table in ``flow/pads.tcl``, each signal pad stands at the side and place
+  that its name in ``rtl/pad_ring.sv`` gives, and each place holds the pad cell that the pad ring puts there;
+* the pad numbers are those of the BSDL's pin map;
+* every port has exactly one pad and a pin on its bond pad, and every signal pad but the TAP's has boundary cells.
+
+Scan inputs come from the chain report, and each chain's output is the UTMI data pad eight above its input, as the
+scan check shows. The supply pads are placed by type in name order, so their instance names do not match their places
+(``u_pad_e02_vss`` is pad 3, on the south side). The script therefore judges a supply pad by its cell and net only.
 
 Core utilization
 ----------------
@@ -179,11 +243,41 @@ own_current_density_x100       one VDD Metal1 segment's current multiplied by   
                                100 in a copy of ``VDD.current.csv``               ``CURRENT DENSITY FAIL``, exit 1
 own_current_density_missing    a current file that does not exist                 ``cannot read``,
                                                                                   ``CURRENT DENSITY FAIL``, exit 1
+own_bsdl_swapped_inputs        cells 4 and 5 (``strap_product_id`` 2 and 1)       32 mismatches in SAMPLE and
+                               swapped in a copy of the BSDL (``BSDL=``,          EXTEST, ``BSDL CHECK FAIL``,
+                               ``tests/cases/bsdl_swapped_inputs.patch``)         exit 2 from make
+own_bsdl_wrong_control         cell 9 (``emmc_dat(7)`` output) given control      15 mismatches, ``emmc_dat(7)``
+                               cell 13 in place of 10                             driven where Z was expected,
+                               (``bsdl_wrong_control.patch``)                     ``BSDL CHECK FAIL``
+own_bsdl_swapped_outputs       cells 94 and 95 (``utmi_opmode`` 1 and 0)          26 mismatches in EXTEST,
+                               swapped (``bsdl_swapped_outputs.patch``)           ``BSDL CHECK FAIL``
+own_bsdl_wrong_safe_value      control cell 10 given safe value 1                 ``emmc_dat(7)`` off after a TAP
+                               (``bsdl_wrong_safe_value.patch``)                  reset, ``BSDL CHECK FAIL``
+own_pinout_moved_pad           ``core_rst_n``'s pad cell and bond pad swapped     8 problems: corner pads, pad
+                               with ``jtag_tck``'s in a copy of ``7_eco.def``     table, pad ring, pin map, ports
+                               (``LAYOUT=``)                                      off their bond pads,
+                                                                                  ``PINOUT FAIL``, exit 2 from make
+own_pinout_supply_type         the west VDD pad given the VSS cell in a copy of   5 VDD and 7 VSS pads, no VDD on
+                               ``7_eco.def``                                      the west, ``PINOUT FAIL``
+own_pinout_stale               one place changed in ``doc/pinout.rst``            file differs from the layout,
+                                                                                  ``PINOUT FAIL``
 =============================  =================================================  ==================================
 
 For example, the chain of 1,136 flops reports its second bit one clock late::
 
     ERROR: tests/scan_shift_tb.sv:137: chain 3: bit 1 of the stream leaves as 1 after 1137 clocks, sent 0
+
+The swapped inputs show in the first SAMPLE pattern, and the wrong control cell in the first EXTEST::
+
+    ERROR: tests/bsdl_tb.sv:94: SAMPLE pattern 0: cell 4 of strap_product_id(1) is 1, expected 0
+    ERROR: tests/bsdl_tb.sv:94: EXTEST after PRELOAD: emmc_dat(7) with control cell 13 at 0 is 0, expected z
+
+The moved pad fails every check that sees the order::
+
+    ERROR: the two pads at the southwest corner are ['core_clk', 'jtag_tck'], not core_clk and core_rst_n
+    ERROR: south place 2 holds u_pads.u_pad_s05_jtag_tck, not u_pad_s02_core_rst_n
+    ERROR: core_rst_n is pad 5, pin 2 in the BSDL
+    PINOUT FAIL: 8 problems
 
 The utilization check also failed at its true limit on the 1,840 um core, as above. With ``UTILIZATION_LIMIT=54`` it
 passed there, which shows that the comparison follows the figure. The bad inputs of the first five rows were run on
@@ -194,4 +288,6 @@ Not checked
 
 The scan check shifts only. Capture cycles and an ATPG pattern set are not run. The X check covers 20 us after reset
 with the PHY and eMMC inputs idle, so it does not reach traffic. The netlist runs are at zero delay, without SDF, and
-take the SRAMs' behavioural model.
+take the SRAMs' behavioural model. The BSDL check does not judge what the output and control cells capture in
+EXTEST (the core's own outputs), reads the MBIST registers only for their length, and sees the core's outputs in
+SAMPLE only at their reset values. The BSDL check ran with three simulator threads.
