@@ -420,7 +420,7 @@ def pad_bits(design):
             if design["ports"][name]["mode"] != "linkage" and name not in tap_ports]
 
 
-def sv_bits(value, what):
+def sv_bits(value):
     """A BSDL bit string, MSB first, as a value and a care mask."""
     return ("".join("0" if char in "xX" else char for char in value),
             "".join("0" if char in "xX" else "1" for char in value))
@@ -470,7 +470,7 @@ def write_include(design, source, out):
         for code in codes:
             rows.append((name, code, register, width))
     lines.append(f"localparam int BSDL_IR_LENGTH = {length};")
-    value, mask = sv_bits(design["capture"], "INSTRUCTION_CAPTURE")
+    value, mask = sv_bits(design["capture"])
     lines.append(f"localparam logic [{length - 1}:0] BSDL_IR_CAPTURE = {length}'b{value};")
     lines.append(f"localparam logic [{length - 1}:0] BSDL_IR_CAPTURE_CARE = {length}'b{mask};")
     for name in ("EXTEST", "SAMPLE", "PRELOAD", "IDCODE", "CLAMP", "BYPASS"):
@@ -484,7 +484,7 @@ def write_include(design, source, out):
     lines.append("")
 
     # Identification
-    value, mask = sv_bits(design["idcode"], "IDCODE_REGISTER")
+    value, mask = sv_bits(design["idcode"])
     lines.append(f"localparam logic [31:0] BSDL_IDCODE = 32'b{value};")
     lines.append(f"localparam logic [31:0] BSDL_IDCODE_CARE = 32'b{mask};")
     lines.append("")
