@@ -200,6 +200,69 @@ current-density: scripts/current_density.py
 	python3 scripts/current_density.py $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv \
 	  --def $(LAYOUT).def --lef $(TECH_LEF) $(addprefix --cell-lef ,$(CELL_LEFS)) 2>&1 | tee $(OWN_DIR)/current_density.log
 
+# Hand-off views in build/views: the sealed and filled GDS, a LEF abstract of the die, the netlist with pads, Liberty
+# and SPEF at each corner and the constraints of every mode, each read back by a tool. The SPEF files are sign-off's
+# own extraction of $(LAYOUT), so the views follow the sign-off run.
+.PHONY: views
+VIEWS_DIR := build/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+VIEW_NETLIST := $(VIEWS_DIR)/kourou_udc.v
+VIEW_LIBERTIES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/kourou_udc_$(corner).lib)
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/kourou_udc_$(corner).spef)
+VIEW_CHECKS := $(addprefix $(VIEWS_DIR)/checks/,gds.log lef.log $(foreach corner,$(VIEW_CORNERS),liberty_$(corner).log spef_$(corner).log))
+views: $(VIEWS_DIR)/kourou_udc.gds $(VIEWS_DIR)/kourou_udc.lef $(VIEW_NETLIST) $(VIEW_LIBERTIES) $(VIEW_SPEFS) \
+  $(addprefix $(VIEWS_DIR)/,$(CONSTRAINTS)) $(VIEW_CHECKS)
+
+$(VIEWS_DIR)/kourou_udc.gds: $(LAYOUT).gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/kourou_udc.lef $(VIEW_NETLIST) &: $(LAYOUT).odb flow/views.tcl
+	mkdir -p $(VIEWS_DIR)/checks
+	VIEW_DB=$(LAYOUT).odb VIEW_LEF=$(VIEWS_DIR)/kourou_udc.lef VIEW_NETLIST=$(VIEW_NETLIST) THREADS=$(THREADS) \
+	  $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/checks/views.log
+
+# Sign-off extracts the DEF of $(LAYOUT), so an older extraction belongs to another layout
+$(VIEWS_DIR)/kourou_udc_%.spef: $(VIEW_SPEF_DIR)/%.spef $(LAYOUT).def
+	test $< -nt $(LAYOUT).def || { echo "$< is older than $(LAYOUT).def: run make signoff again" >&2; exit 1; }
+	mkdir -p $(@D)
+	cp $< $@
+$(VIEW_SPEF_DIR)/%.spef:
+	@echo "no $@: the views take sign-off's parasitics, so make signoff must run first" >&2; exit 1
+
+# One corner a session, in functional mode
+$(VIEWS_DIR)/kourou_udc_%.lib: $(VIEWS_DIR)/kourou_udc_%.spef $(LAYOUT).odb flow/timing_model.tcl flow/view_corner.tcl \
+  $(CONSTRAINTS)
+	mkdir -p $(VIEWS_DIR)/checks
+	VIEW_CORNER=$* VIEW_DB=$(LAYOUT).odb VIEW_SPEF=$< VIEW_LIBERTY=$@ THREADS=$(THREADS) \
+	  $(PNR) flow/timing_model.tcl 2>&1 | tee $(VIEWS_DIR)/checks/timing_model_$*.log
+
+$(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# Read-back checks; a log is kept only when its check passes
+$(VIEWS_DIR)/checks/gds.log: $(VIEWS_DIR)/kourou_udc.gds scripts/check_gds.py
+	mkdir -p $(@D)
+	python3 scripts/check_gds.py $< $(DIE_UM) 2>&1 | tee $@.part
+	grep -q '^GDS CHECK PASS' $@.part
+	mv $@.part $@
+$(VIEWS_DIR)/checks/lef.log: $(VIEWS_DIR)/kourou_udc.lef $(VIEW_NETLIST) scripts/check_lef.tcl scripts/view_ports.tcl
+	VIEW_LEF=$< VIEW_NETLIST=$(VIEW_NETLIST) TECH_LEF=$(TECH_LEF) DIE_UM=$(DIE_UM) \
+	  $(PNR) scripts/check_lef.tcl 2>&1 | tee $@.part
+	grep -q '^LEF CHECK PASS' $@.part
+	mv $@.part $@
+$(VIEWS_DIR)/checks/liberty_%.log: $(VIEWS_DIR)/kourou_udc_%.lib $(VIEW_NETLIST) scripts/check_liberty.tcl scripts/view_ports.tcl
+	VIEW_LIBERTY=$< VIEW_NETLIST=$(VIEW_NETLIST) $(PNR) scripts/check_liberty.tcl 2>&1 | tee $@.part
+	grep -q '^LIBERTY CHECK PASS' $@.part
+	mv $@.part $@
+$(VIEWS_DIR)/checks/spef_%.log: $(VIEWS_DIR)/kourou_udc_%.spef $(VIEW_NETLIST) scripts/check_spef.tcl flow/view_corner.tcl
+	VIEW_CORNER=$* VIEW_SPEF=$< VIEW_NETLIST=$(VIEW_NETLIST) THREADS=$(THREADS) \
+	  $(PNR) scripts/check_spef.tcl 2>&1 | tee $@.part
+	grep -q '^SPEF CHECK PASS' $@.part
+	mv $@.part $@
+
 # Picture of the placed layout for the run records
 picture: $(FLOW_DIR)/3_5_place.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl
