@@ -2,13 +2,32 @@
 kourou-udc integration notes
 =============================
 
-kourou-udc sits on a board between a UTMI+ PHY and one eMMC 5.1 device, with a JTAG header and a few straps. This
-document lists what the board and the chip integrator must provide for the chip to behave as *kourou-udc interface*
-describes, what must be replaced before production, and which hand-off views exist. The budgets behind it are in
-*kourou-udc specification*.
+kourou-udc sits on a board between a UTMI+ PHY and one eMMC 5.1 device, with a JTAG header and a few straps. The
+chip needs a handful of board parts and a set power-up order to behave as *kourou-udc interface* describes, and a
+few of its identifiers are placeholders that the owner replaces before production. The budgets behind these notes
+are in *kourou-udc specification*.
 
 Board
 =====
+
+Supplies and signal levels
+--------------------------
+
+The core runs from VDD at 1.2 V and the pads from IOVDD at 3.3 V. The chip is signed off at the kit's three corners,
+and its timing holds only inside them:
+
+===================  =======  =======  ===========
+corner               VDD      IOVDD    temperature
+===================  =======  =======  ===========
+``slow_1p08V_125C``  1.08 V   3.0 V    125 C
+``typ_1p20V_25C``    1.20 V   3.3 V    25 C
+``fast_1p32V_m40C``  1.32 V   3.6 V    -40 C
+===================  =======  =======  ===========
+
+Every signal pad switches at IOVDD, so the PHY's UTMI+ interface, the eMMC device's VCCQ and the JTAG header must
+all work at 3.3 V. Each side has at least one VDD and one VSS pad, and the north side, whose sixteen bidirectional
+data pads switch together, has two IOVDD and IOVSS pairs. The IR drop was analysed with the current entering at all six VDD and six VSS bond
+pads, so every supply pad must be bonded.
 
 Pull resistors
 --------------
@@ -54,32 +73,51 @@ driving cell into the board load. A board with more load or slower edges is outs
 
 The port budgets of the UTMI+, eMMC and JTAG interfaces are in *kourou-udc interface*, section Port timing.
 
-UTMI+ PHY
-=========
+Power-up and reset
+==================
 
-The PHY must offer UTMI+ level 0 with a 16-bit data bus and a 30 MHz ``utmi_clk``. The chip has no pin to select the
-bus width, so the PHY is strapped to 16-bit mode on the board and must provide ``utmi_txvalidh`` and
-``utmi_rxvalidh``. ``utmi_data[15:0]`` is bidirectional, driven by the chip only while it transmits.
+The chip has no power-on reset of its own. Every register outside the TAP is cleared by ``core_rst_n`` alone, and the
+TAP by ``jtag_trst_n`` or by TMS, so the board must hold ``core_rst_n`` low until both supplies are inside their
+range. The design asks for no order between VDD and IOVDD. Any order that the kit's pad cells need was not checked.
 
-``utmi_clk`` may stop while ``utmi_suspend_n`` is low. The chip watches ``utmi_linestate`` on ``core_clk`` then, and
-raises ``utmi_suspend_n`` when the line leaves J, so the PHY must keep reporting the line state with its clock stopped.
-``utmi_linestate`` is synchronized inside and may change at any time.
+The order at power-up is:
 
-After the chip reset the chip holds ``utmi_reset`` high for 1,024 core cycles (8.9 us). The packet engine leaves reset
-only after ``utmi_clk`` has run 16 edges, so a PHY that keeps its clock stopped leaves the USB side in reset. The PHY
-clock and the core clock are asynchronous to each other.
+#. VDD and IOVDD ramp with ``core_rst_n`` held low by the board and ``jtag_trst_n`` held low by its pull-down.
+#. ``core_clk`` starts at 115 MHz and the PHY and the eMMC device are powered. The straps are settled.
+#. ``core_rst_n`` rises. Its release is synchronized into each domain, so ``core_clk`` must already run.
 
-Clocks and reset
-================
+From the release on, the chip runs its own sequence:
+
+=======================================  ==================================================================
+event                                    time after ``core_rst_n`` rises
+=======================================  ==================================================================
+``utmi_reset`` falls                     1,024 core cycles (8.9 us)
+UTMI domain leaves reset                 once ``utmi_clk`` has run 16 edges, about 21 PHY clock edges
+                                         after the core domain
+``emmc_rst_n`` low, ``emmc_clk`` at      from the release for 8 clocks (20 us)
+399 kHz
+CMD0 to the eMMC device                  after 160 more clocks with ``emmc_rst_n`` high, about 420 us
+CMD1 repeated until the device is        up to 4,096 times, after which identification fails and the eMMC
+ready (OCR bit 31)                       host stays in state 7 until the next chip reset
+=======================================  ==================================================================
+
+The host can enumerate the chip as soon as the UTMI domain is out of reset. Commands are taken at once and wait for
+the eMMC identification to finish. The rest of the identification steps and the reset of each domain alone are in
+*kourou-udc interface*, sections Identification and bus setup, and Resets.
+
+A later chip reset runs the same sequence. ``core_rst_n`` does not reset the TAP, so a chip left in EXTEST or CLAMP
+keeps its pads under the boundary register through it.
+
+Clocks
+======
 
 ``core_clk`` (115 MHz, 25 MHz in scan shift) and ``core_rst_n`` enter on the first two pads of the south side, in the
 southwest corner. Their place is fixed by the board footprint of the previous part and is not to be moved, although the
 sector buffer banks sit in the far northeast. The clock trunk is drawn wide to carry the clock across the die within
 its insertion budget.
 
-``core_rst_n`` is asynchronous and active low. Its release is synchronized to each clock, so ``core_clk`` must run
-while it is released, and the UTMI side needs ``utmi_clk`` as well. It does not reset the TAP. ``jtag_tck`` runs up to
-10 MHz and is asynchronous to both other clocks.
+``utmi_clk`` comes from the PHY at 30 MHz and ``jtag_tck`` from the tester at up to 10 MHz. The three clocks are
+asynchronous to each other. ``emmc_clk`` is an output, a quarter of ``core_clk`` in data transfer.
 
 Straps
 ======
@@ -95,6 +133,19 @@ strap                      effect
 ``strap_self_powered``     bit 6 of bmAttributes and bit 0 of the device's GET_STATUS
 ``strap_product_id[2:0]``  low three bits of idProduct
 =========================  ======================================================================================
+
+UTMI+ PHY
+=========
+
+The PHY must offer UTMI+ level 0 with a 16-bit data bus and a 30 MHz ``utmi_clk``. The chip has no pin to select the
+bus width, so the PHY is strapped to 16-bit mode on the board and must provide ``utmi_txvalidh`` and
+``utmi_rxvalidh``. ``utmi_data[15:0]`` is bidirectional, driven by the chip only while it transmits.
+
+``utmi_clk`` may stop while ``utmi_suspend_n`` is low. The chip watches ``utmi_linestate`` on ``core_clk`` then, and
+raises ``utmi_suspend_n`` when the line leaves J, so the PHY must keep reporting the line state with its clock stopped.
+``utmi_linestate`` is synchronized inside and may change at any time.
+
+A PHY that keeps its clock stopped after ``utmi_reset`` falls leaves the USB side in reset.
 
 Host software
 =============
@@ -113,6 +164,79 @@ host driver wrote, and the USB error count keeps counting. Two settings matter t
 SET_CONFIGURATION, SET_INTERFACE and the Mass Storage Reset flush the chip's crossing FIFOs, and their status stage
 gets NAK until the flush is over, a few round trips between the two clock domains.
 
+Test
+====
+
+Every test mode is entered through the TAP, so the tester must drive ``jtag_trst_n`` high against its pull-down. The
+instructions, their opcodes and the registers behind them are in *kourou-udc interface*, section Test access port,
+and the BSDL describes the boundary register for boundary-scan tools.
+
+Scan
+----
+
+SCAN_MODE (opcode 01000) sets test mode, which holds until another instruction is loaded or the TAP is reset. In
+test mode the eight chains take their inputs on ``utmi_data[7:0]`` and drive their outputs on ``utmi_data[15:8]``,
+``scan_en`` from its pad selects shift, the UTMI domain is clocked from ``core_clk``, and every domain's reset follows
+``core_rst_n`` directly. A scan session runs as follows:
+
+#. With ``core_clk`` running and ``jtag_trst_n`` high, load SCAN_MODE and leave the TAP in Run-Test/Idle.
+#. Hold ``core_rst_n`` high, since every scan flop has its asynchronous reset on it in test mode.
+#. Shift with ``scan_en`` high at up to 25 MHz on ``core_clk``, then capture with ``scan_en`` low at the same rate.
+#. Give a chip reset before functional use. The chains leave every register in an arbitrary state, and the UTMI
+   clock multiplexer, which switches back when test mode ends, has no glitch protection.
+
+The TAP, the boundary register, the memory BIST registers on TCK and the first stage of every synchronizer are not
+on the chains. The chains were stitched by location after placement, and their lengths come from the layout's chain
+report:
+
+=====  ==================  ===================  =====
+chain  scan in             scan out             flops
+=====  ==================  ===================  =====
+0      ``utmi_data[0]``    ``utmi_data[8]``     1,136
+1      ``utmi_data[1]``    ``utmi_data[9]``     1,137
+2      ``utmi_data[2]``    ``utmi_data[10]``    1,137
+3      ``utmi_data[3]``    ``utmi_data[11]``    1,137
+4      ``utmi_data[4]``    ``utmi_data[12]``    1,137
+5      ``utmi_data[5]``    ``utmi_data[13]``    1,137
+6      ``utmi_data[6]``    ``utmi_data[14]``    1,137
+7      ``utmi_data[7]``    ``utmi_data[15]``    1,137
+=====  ==================  ===================  =====
+
+That is 9,095 flops, and a full load takes 1,137 clocks, 45.5 us at 25 MHz, while the previous pattern is unloaded.
+Chain 1 contains a lock-up latch where it passes from one clock tree to another. The latch adds no clock to the chain.
+
+Shift and capture are signed off in the shift mode at 40 ns, with 12 ns of input and output delay at every pad
+against ``core_clk``. A scan input may change at a rising edge of ``core_clk`` at the pin and must be settled 12 ns
+after it, and a scan output is valid from 12 ns before the next rising edge. Shift through every chain has been simulated on the
+routed netlist. Capture cycles and a pattern set have not been run, and no fault coverage has been measured.
+
+Memory BIST
+-----------
+
+The BIST runs March C- over all 11 SRAMs at the functional 115 MHz, in three groups one after another: banks 0 to 3,
+banks 4 to 7, and the two context SRAMs with the status SRAM. The groups are selected in MBIST_CONTROL and the result
+is read from MBIST_STATUS, whose bits are listed in *kourou-udc interface*, section Memory BIST. A run goes as
+follows, with ``core_rst_n`` released, ``core_clk`` at 115 MHz and no USB traffic:
+
+#. Load MBIST_CONTROL (01001) and shift Eh into it, which sets the three group bits and leaves the start bit
+   (bit 0, shifted first) at 0.
+#. Shift Fh into MBIST_CONTROL. The rising start bit starts the run.
+#. Load MBIST_STATUS (01010) and read its 13 bits until ``done`` is 1 and ``running`` is 0. The status reaches TCK
+   through synchronizers, so leave at least two TCK cycles in Run-Test/Idle before each Capture-DR.
+#. Bits 2 to 12 are the fail flags, one per SRAM. A passing run reads 0001h.
+
+March C- makes ten accesses at each address (w0, r0 w1, r1 w0, r0 w1, r1 w0, r0), and each group runs over 512
+addresses at one access a cycle. The 64-word context SRAMs take part only below address 64, inside the 512-address
+pass of their group. So the run time is
+
+* 10 x 512 = 5,120 core cycles a group, 44.5 us at 115 MHz, and
+* 3 x 5,120 = 15,360 core cycles for all three groups, 133.6 us,
+
+with about a dozen core cycles more for the start synchronizer and the drain behind the last read, and two TCK cycles
+before ``done`` can be captured. The testbench's run on the routed netlist polls about every 10 us and read 0001h at
+its first poll after 144 us. The March writes every word, so the SRAM contents are lost. Give a chip reset before
+functional use.
+
 Placeholders to replace before production
 =========================================
 
@@ -122,48 +246,77 @@ replaced by the owner's own value before production.
 ====================================  ===============================  =============================================
 item                                  value now                        where
 ====================================  ===============================  =============================================
-USB idVendor                          1209h                            descriptor ROM (``usb_descriptors``)
-USB idProduct                         0000h to 0007h from the straps   descriptor ROM
-IDCODE manufacturer field             7FEh (bank 16, code 7Eh)         ``tap_ctrl`` and the BSDL
-product and serial number strings     "kourou-udc", "000000000001"     descriptor ROM
+USB idVendor                          1209h                            descriptor ROM (``usb_descriptors``, word 2)
+USB idProduct                         0000h to 0007h, low three bits   descriptor ROM, word 2
+                                      from ``strap_product_id``
+product string (iProduct 1)           "kourou-udc"                     descriptor ROM, words 31 to 36
+serial number string (iSerialNumber   "000000000001"                   descriptor ROM, words 37 to 43
+2)
+IDCODE manufacturer field             7FEh (bank 16, code 7Eh)         ``tap_ctrl`` and the BSDL's IDCODE_REGISTER
 ====================================  ===============================  =============================================
 
-Every chip reports the same serial number string.
+Every chip reports the same serial number string, because the descriptor ROM is logic of the chip. A string of another length
+also changes its descriptor's length byte and the directory entry in ``usb_descriptors``. The ROM is addressed in
+64 words, and words 44 to 63 are free. There is no manufacturer string (iManufacturer is 0).
 
 Hand-off views
 ==============
 
-The Makefile runs synthesis and the layout flow through detailed placement. The views that chip integration takes
-stand as follows.
+``make views`` builds the views below into ``build/views`` after the sign-off run, from the routed, sealed and filled
+chip ``7_eco``, and reads each one back with a tool. The README's section Hand-off views lists where each comes from
+and what its check holds it to.
 
-==========  ==============================================  ==================================================
-view        source                                          state
-==========  ==============================================  ==================================================
-netlist     ``make synth`` (synthesized), ``make detail``   the synthesized netlist exists; the placed and
-            (placed and stitched)                           stitched netlist comes with the placement run
-SDC         ``constraints/``, one file per mode (func,      exist and are checked on the placed design by
-            shift, mbist, tap)                              ``make constraints``
-GDS         none yet                                        not built; the flow stops before routing, seal
-                                                            ring and fill
-LEF         none yet                                        not built
-Liberty     none yet                                        not built
-SPEF        none yet                                        not built; extraction follows routing
-BSDL        written by hand, beside the documents           exists
-==========  ==============================================  ==================================================
+==============================  ===========================================================================
+view                            contents
+==============================  ===========================================================================
+``kourou_udc.gds``              the chip with seal ring and fill, top cell ``kourou_udc``, 2,600 um square
+``kourou_udc.lef``              the die as a block: outline, the 58 signal pins and the VDD, VSS, IOVDD and
+                                IOVSS pins on the bond pads (TopMetal2), and every layer blocked over the die
+``kourou_udc.v``                the netlist with pads and antenna diodes, without bond pads, corner cells and
+                                fill
+``kourou_udc_CORNER.lib``       one Liberty model a corner, in functional mode
+``kourou_udc_CORNER.spef``      the parasitics at each corner, from sign-off's own extraction
+``constraints/``                the SDC of each mode (``func``, ``shift``, ``mbist``, ``tap``) with the files
+                                that they source as ``constraints/NAME.sdc``, to be read from
+                                ``build/views``
+pinout                          *kourou-udc interface*, sections Pins and Pad order
+BSDL                            ``doc/bsdl/kourou_udc.bsd``
+IR and current density          sign-off's ``ir`` folder, and ``make current-density`` on its currents
+==============================  ===========================================================================
+
+Some points matter when the views are used:
+
+* The Liberty models are written with one corner loaded in each session, so the fast model carries the fast
+  clock-to-output times. They leave out the timing exceptions written with ``-through`` or ``-to``, the eMMC
+  multicycles among them, so the models hold those pins to tighter times than the chip's own sign-off does. Their
+  voltage maps give IOVDD the core voltage, although their delays come from the pads' own corners.
+* The 58 port nets run from the bond pad straight into the pad cell's pin, with no wire, so the SPEF has no entry
+  for them and the timer reports their drivers as unannotated. Every other net is in the SPEF.
+* The netlist keeps the antenna diodes because the SPEF names their pins. The project's own gate-level runs use
+  ``7_eco.v``, the same netlist without the diodes.
+* The fast model takes its SRAM delays at -55 C (see below).
 
 Figures that rest on SRAM models
 ================================
 
-The eleven SRAMs are the kit's RM_IHPSG13 macros, and sign-off sees them only through their Liberty and LEF
-abstracts. Every figure below therefore rests on those models and is marked as an estimate in the reports.
+The eleven SRAMs are the kit's RM_IHPSG13 macros, which come as a Liberty model, a LEF abstract, a GDS and a
+behavioural Verilog model. Sign-off sees them only through the Liberty model and the LEF abstract, so every figure
+below rests on those and is an estimate.
 
-* SRAM timing. The read access (6.4 to 6.6 ns at the slow corner) sets the capture path at every macro output, and the
-  SRAM input hold (about 0.8 ns at the slow corner) sets the hold buffers at every macro input. The kit characterizes
-  the SRAMs at the fast corner at -55 C, while the chip's fast corner is -40 C.
-* Power. The SRAMs' internal and leakage power in the workload come from their Liberty tables, and so does their share
-  of peak power, on which the IR-drop and current-density limits are scaled (1.25 times peak power).
-* Static IR drop and current density near the banks. The current of each macro enters the grid at its Metal4 supply
-  pins (VDD!, VDDARRAY!, VSS!), as the model gives it. The macro's own grid is not analysed.
-* Memory BIST power. Four SRAMs at one access a cycle draw about 18 mW by the plan's estimate of 40 pJ an access, and
-  each SRAM's supply connection is sized for that.
+* SRAM timing. The read access (6.4 to 6.6 ns at the slow corner) sets the capture path at every macro output, and
+  the SRAM input hold (about 0.8 ns at the slow corner) sets the hold buffers at every macro input. The kit has no
+  SRAM view at -40 C. Its fast SRAM corner is 1.32 V at -55 C, and that view stands in at the chip's fast corner
+  (1.32 V, -40 C) for hold, for the fast Liberty model of the chip and for the fast SPEF check.
+* SRAM power. The Liberty model gives each access a scalar energy on the clock pin, selected by the enables, with no
+  dependence on slew or load (29 pJ a read and 35 pJ a write for the 512x32 macro at the slow corner), and a
+  leakage of 1.3 uW. In the sustained workload these tables gave the eleven SRAMs 18 uW in all. Their share of the
+  workload's power, and so of the 1.25 times peak power on which the IR-drop and current-density limits are scaled,
+  is an estimate.
+* IR drop and current density near the banks. The current of each macro enters the grid at the Metal4 supply pins of
+  its LEF abstract (VDD!, VDDARRAY!, VSS!), as the model gives it. The macro's own grid is not analysed. The current
+  density check's segments inside the SRAM outlines (33,311 of them, at most 2.9% of the limit) carry only that
+  current.
+* Memory BIST power. Four SRAMs at one access a cycle take 4 x 115 MHz x 35 pJ = 16 mW by the model's write energy,
+  near the plan's estimate of 18 mW at 40 pJ an access. Each SRAM's supply connection is sized for the plan's figure.
+  No IR analysis was run with the BIST's activity.
 * Routing around the banks follows the LEF blockages, which take Metal1 to Metal4 over each macro.
