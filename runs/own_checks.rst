@@ -34,6 +34,15 @@ own_signal_layers          ``signal-layers``       pass     1 s       48,682 net
                                                                       bond pads
 own_current_density        ``current-density``     pass     160 s     991,103 grid segments, worst 34.8% of
                                                                       the 60% limit (Metal1)
+own_views_gds              ``views``               pass     6 s       top cell ``kourou_udc``, 2,600 um
+                                                                      square, seal ring, fill on 7 layers
+own_views_lef              ``views``               pass     1 s       outline 2,600 um, 58 signal and 4
+                                                                      supply pins on 80 shapes, every
+                                                                      routing layer blocked
+own_views_liberty          ``views``               pass     1 s       each corner: 58 pins, 255 arc sets
+                                                                      93 setup, 74 hold, 74 clock to output
+own_views_spef             ``views``               pass     2 s       each corner: 48,740 nets, 83 drivers
+                                                                      unannotated, all on bond-pad nets
 =========================  ======================  =======  ========  ======================================  ==============
 
 Scan shift
@@ -59,10 +68,18 @@ unknown enable, or on unknown data while the pad is enabled. The chip reset and 
 Netlist runs of the testbench
 -----------------------------
 
-``netlist-bench`` runs the testbench's ``+test=mbist`` and ``+test=jtag`` on ``6_final.v`` with the kit's cell, pad
-and SRAM models (the SRAM's behavioural core), at zero delay and from X, with ``+period_ns=8.695``. Both print
-``BENCH PASS``. These are the runs that the exit criteria ask for: memory BIST and boundary scan in simulation on the
-final netlist.
+``netlist-bench`` runs the testbench's ``+test=mbist`` and ``+test=jtag`` on the Makefile's final netlist,
+``$(LAYOUT).v`` (``build/flow/7_eco.v``), with the kit's cell, pad and SRAM models (the SRAM's behavioural core), at
+zero delay and from X, with ``+period_ns=8.695``. Both print ``BENCH PASS``. These are the runs that the exit
+criteria ask for: memory BIST and boundary scan in simulation on the final netlist.
+
+The logs in ``build/owncheck`` do not name the netlist that they read. They were written between 22:46:49 and
+22:52:25, after ``7_eco.v`` was written at 22:46:24, and the Makefile has given ``$(LAYOUT).v`` as the netlist since
+the timing ECO was added, so these runs read ``7_eco.v`` and not ``6_final.v``. To settle it, ``scan-check``,
+``x-check`` and ``netlist-bench`` were run again with ``FLOW_DIR`` on the same build, where ``GATE_NETLIST`` expands
+to ``build/flow/7_eco.v``. They printed the same lines as before (``MBIST_STATUS 0001 after 144 us`` at 256,573 ns,
+12 packets and 4 sectors at 4,518,257.9 ns in the jtag run, the same chain lengths, and ``X CHECK PASS`` on the same
+111,592 samples). The simulator ran with three threads in these runs.
 
 Core utilization
 ----------------
@@ -148,6 +165,55 @@ them: 33,311 segments on Metal4 to TopMetal2, at most 2.9% of the limit. In the 
 in all by their models, far below the plan's 40 pJ per access, so these figures are only as good as the models. They
 would stay under the limit even at 30 times their current.
 
+Hand-off views
+--------------
+
+``make views`` was run on ``7_eco`` with the parasitics of the whole sign-off run (``SIGNOFF_OUT`` on
+``build/signoff/kourou_udc``) and three threads, in 45 s. It copies the GDS, sign-off's SPEF and the constraints,
+writes the LEF abstract, the netlist and a Liberty model at each corner, and reads every view back. The SPEF files
+are sign-off's extraction, not a new one, so the models are timed on the same parasitics as the sign-off run.
+
+The SPEF check at first failed on ``7_eco.v``: that netlist leaves out the 2,805 antenna diodes, which the
+SPEF names, and the timer warned on about 2,000 pins and nodes that it could not find (the warnings stop at 1,000 a
+kind). The view's netlist is therefore written from the routed database with the diodes kept, and it reads with no
+warning. Even so, 83 drivers have no parasitics at each corner. They are the 58 port nets, which run from the bond
+pad straight into the pad cell's pin with no wire, so the extraction writes nothing for them. The check lets a
+driver without parasitics pass only where its net joins one chip port and one pad cell's ``pad`` pin and nothing
+else::
+
+    slow_1p08V_125C: kourou_udc_slow_1p08V_125C.spef on kourou_udc.v, 48740 nets
+    drivers without parasitics: 83, all on bond pad nets: 83; in part: 0
+    SPEF CHECK PASS
+
+The Liberty models differ by corner as they should (``emmc_clk`` from ``core_clk``, the first entry of its rise
+table: 5.85 ns slow, 3.53 ns typical, 2.38 ns fast), and each has the same 255 arc sets::
+
+    library kourou_udc_slow_1p08V_125C, cell kourou_udc: 58 signal pins
+    255 arc sets: 93 setup, 74 hold, 74 clock to output, 14 others (clock tree, period, width)
+    LIBERTY CHECK PASS
+
+The LEF and GDS checks read::
+
+    macro kourou_udc, class BLOCK, 2600.0 x 2600.0 um
+    58 signal pins, 4 supply pins, 80 pin shapes on TopMetal2
+    obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
+    LEF CHECK PASS
+
+    top cell kourou_udc: (0.0 0.0) to (2600.0 2600.0) um
+    seal ring: (0.0 0.0) to (2600.0 2600.0) um
+    fill on 7 layers: 1/22 5/22 8/22 10/22 30/22 50/22 67/22
+    GDS CHECK PASS
+
+A SPEF cut before its 44,000th net (4,683 nets left out, the file still well formed) fails as it should::
+
+    drivers without parasitics: 4766, all on bond pad nets: 83; in part: 0
+    fault: no parasitics on the net of u_core.u_emmc.u_queue.u_map.g_record\[11\].record\[3\]$_DFF_P_/Q
+    ...
+    SPEF CHECK FAIL: 4683 faults at slow_1p08V_125C
+
+The SDC files are copied as they stand and have no read-back of their own here. The Liberty models were not
+compared with the chip's own timing path by path, and no tool of chip integration has read the views.
+
 Failing on bad inputs
 ---------------------
 
@@ -179,6 +245,19 @@ own_current_density_x100       one VDD Metal1 segment's current multiplied by   
                                100 in a copy of ``VDD.current.csv``               ``CURRENT DENSITY FAIL``, exit 1
 own_current_density_missing    a current file that does not exist                 ``cannot read``,
                                                                                   ``CURRENT DENSITY FAIL``, exit 1
+own_views_spef_half            the slow SPEF cut to its first 30 MB               syntax error at the end of the
+                               (``VIEW_SPEF_DIR=``), through ``make``             file, make stops, no log kept
+own_views_spef_nets            the slow SPEF cut before its 44,000th net          4,683 drivers without parasitics,
+                               (``VIEW_SPEF_DIR=``), through ``make``             ``SPEF CHECK FAIL``, exit 2
+own_views_spef_netlist         ``7_eco.v``, which has no antenna diodes, in       2,002 pins and nodes not found,
+                               place of the view's netlist                        ``SPEF CHECK FAIL``
+own_views_lef_outline          ``SIZE 2600 BY 2500`` and ``jtag_tdo`` taken out   two faults, ``LEF CHECK FAIL``
+                               in a copy of the LEF
+own_views_liberty_direction    ``utmi_reset`` made an input in a copy of the      one fault, ``LIBERTY CHECK FAIL``
+                               slow model
+own_views_gds_fill             ``7_eco_merged.gds``, before fill                  no fill, ``GDS CHECK FAIL``
+own_views_gds_top              ``sealring.gds``                                   top cell ``sealring_top``,
+                                                                                  ``GDS CHECK FAIL``
 =============================  =================================================  ==================================
 
 For example, the chain of 1,136 flops reports its second bit one clock late::
