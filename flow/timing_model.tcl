@@ -3,7 +3,7 @@
 source flow/view_corner.tcl
 read_db $::env(VIEW_DB)
 
-# One corner a session: with several loaded, the fast model would take the slow corner's clock-to-output
+# One corner a session, because with several loaded the fast model would take the slow corner's clock-to-output
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
