@@ -200,6 +200,17 @@ current-density: scripts/current_density.py
 	python3 scripts/current_density.py $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv \
 	  --def $(LAYOUT).def --lef $(TECH_LEF) $(addprefix --cell-lef ,$(CELL_LEFS)) 2>&1 | tee $(OWN_DIR)/current_density.log
 
+# Every hundredth TopMetal1 and TopMetal2 segment of sign-off's IR run, which the planted fault of the check reads in
+# place of the whole run's currents. Only the grid script lays these layers, so the sample holds across an ECO.
+.PHONY: current-sample
+CURRENT_SAMPLE := tests/current_sample
+current-sample:
+	mkdir -p $(CURRENT_SAMPLE)/ir
+	for net in VDD VSS; do \
+	  awk -F, 'NR == 1 || ($$1 ~ /^Top/ && ++rows % 100 == 0)' $(SIGNOFF_OUT)/ir/$$net.current.csv \
+	    > $(CURRENT_SAMPLE)/ir/$$net.current.csv; \
+	done
+
 # Picture of the placed layout for the run records
 picture: $(FLOW_DIR)/3_5_place.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl
