@@ -189,9 +189,61 @@ The utilization check also failed at its true limit on the 1,840 um core, as abo
 passed there, which shows that the comparison follows the figure. The bad inputs of the first five rows were run on
 run ``routed``, those of the trunk and layer checks on run ``routed_1880``.
 
+Planted faults in the sign-off run
+----------------------------------
+
+Every whole sign-off run plants one bad input for each own check, and the three assertion faults, as its
+``faults`` check (the ``[[fault]]`` entries of the sign-off configuration). Each fault is planted in a throw-away copy
+of the project and its build. An own check must pass in a clean copy and fail in the planted one, printing the line
+that the entry gives, and an assertion fault must turn a passing run of the testbench into a failing one.
+
+A copy holds the committed files and the small built files. When ``build/`` holds more than 3 GB, larger built files
+are copied only if a fault names them, so each entry names the routed views that it reads. Sign-off's own output is
+never copied, so the current-density fault reads a sample of the grid's currents (``tests/current_sample``, every
+hundredth TopMetal1 and TopMetal2 segment of the whole run on ``routed_eco``, made by ``make current-sample``). The
+commands give make ``-o build/flow/7_eco.odb``, because the routed database's rule reaches back to the ECO and to
+the sign-off configuration, and the ECO must never run in a copy.
+
+======================  =====================  =====================================  ============================  ========
+fault                   check                  planted                                what failed                   time
+======================  =====================  =====================================  ============================  ========
+status_latency          bench                  ``tests/faults/status_latency.patch``  ``request_in_cycle3``         393 s
+oldest_pick             bench                  ``tests/faults/oldest_pick.patch``     ``new_entry_youngest``        266 s
+emmc_capture            bench                  ``tests/faults/emmc_capture.patch``    ``data_before_rise``          191 s
+clock_trunk_no_rule     ``clock-check``        the pad net's rule taken off in        ``_00604_ has no non-default  21, 22 s
+                                               ``7_eco.def``                          rule``
+signal_layers_pin       ``signal-layers``      ``core_clk``'s pin moved to the die's  a port pin above Metal5       7, 8 s
+                                               centre in ``7_eco.def``                outside a bond pad
+utilization_limit       ``utilization-check``  the script's limit patched to 50%      51.68% above 50.0%            2, 3 s
+current_density_spike   ``current-density``    0.5 A on the first VDD segment of the  1 of 315 segments over        11, 11 s
+                                               sample
+scan_length_off_by_one  ``scan-check``         chain 3 one flop short in              ``SCAN FAIL: 27 errors``      6, 7 s
+                                               ``scan_chains.txt``
+termselect_reset        ``x-check``            ``utmi_termselect`` left out of the    216 unknown samples of its    8, 4 s
+                                               reset (``termselect_reset.patch``)     pad from 200 ns (RTL run)
+netlist_bist_stuck_bit  ``netlist-bench``      bank 0's ``A_BIST_DIN[31]`` tied to 0  ``MBIST_STATUS 0005``,        16, 15 s
+                        (MBIST run)            in ``7_eco.v``                         ``BENCH FAIL``
+======================  =====================  =====================================  ============================  ========
+
+Times are the clean and the planted run of each own check, or the planted testbench run, from
+``signoff run --only faults`` on three cores, with ``build/`` over 3 GB. The check passed all ten::
+
+    PASS  faults       10 of 10 items passed, 849 s
+
+It passed in the same way with ``build/`` under 3 GB, where the copies hold every built file (851 s).
+
+The clean testbench run (589 s) took most of that time. A failed assertion stops a planted run, so those runs end
+sooner. A whole run takes the clean testbench from its own ``bench`` check, or runs it again in a copy when ``build/``
+is over 3 GB. The gate-level faults are cheap. The scan and X checks take seconds on the routed netlist, and the
+netlist fault runs only ``+test=mbist`` (``NETLIST_RUNS=mbist``), which fails at 257 us.
+
 Not checked
 -----------
 
 The scan check shifts only. Capture cycles and an ATPG pattern set are not run. The X check covers 20 us after reset
 with the PHY and eMMC inputs idle, so it does not reach traffic. The netlist runs are at zero delay, without SDF, and
 take the SRAMs' behavioural model.
+
+The planted faults leave some parts unexercised in a whole run. The clock check's insertion and skew pass in the
+planted copy, and only its trunk part fails there. The boundary-scan run of the netlist is not planted, and the
+current-density fault judges the sample, not the whole run's currents.

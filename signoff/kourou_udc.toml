@@ -162,3 +162,66 @@ reason = "synthesis rewrote the next state of the transmit sequencer's IU length
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a scan chain that changes clock tree passes a sg13g2_dllrq_1 lock-up latch, so shift hold holds across the trees"
+
+# Assertion checkers of the RTL
+[[fault]]
+patch = "tests/faults/status_latency.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/oldest_pick.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/emmc_capture.patch"
+fails = "bench"
+
+# Own checks on the routed chip, each on a bad input planted in the copy. The commands pass make -o for the routed
+# database, because its rule reaches back to this file and to the ECO, which must never run in a copy.
+[[fault]]
+name = "clock_trunk_no_rule"
+build = "sed -i '/u_pad_s01_core_clk p2c/s/ + NONDEFAULTRULE clock_trunk//' build/flow/7_eco.def"
+command = "make -o build/flow/7_eco.odb clock-check"
+says = "CLOCK TRUNK FAIL"
+needs = ["build/flow/7_eco.odb", "build/flow/7_eco.def"]
+
+[[fault]]
+name = "signal_layers_pin"
+build = "sed -i '/^    - core_clk + NET core_clk /,/;$/s/FIXED ( [0-9-]* [0-9-]* )/FIXED ( 1300000 1300000 )/' build/flow/7_eco.def"
+command = "make -o build/flow/7_eco.odb signal-layers"
+says = "SIGNAL LAYERS FAIL"
+needs = ["build/flow/7_eco.def"]
+
+[[fault]]
+patch = "tests/faults/utilization_limit.patch"
+command = "make -o build/flow/7_eco.odb utilization-check"
+says = "above 50.0%"
+needs = ["build/flow/7_eco.odb"]
+
+[[fault]]
+name = "current_density_spike"
+build = "sed -i '2s/[^,]*$/0.5/' tests/current_sample/ir/VDD.current.csv"
+command = "make current-density SIGNOFF_OUT=tests/current_sample"
+says = "CURRENT DENSITY FAIL"
+needs = ["build/flow/7_eco.def"]
+
+[[fault]]
+name = "scan_length_off_by_one"
+build = "awk '$1 == \"chain\" && $2 == 3 { $3 -= 1 } 1' build/flow/scan_chains.txt > chains.txt && mv chains.txt build/flow/scan_chains.txt"
+command = "make scan-check"
+says = "SCAN FAIL"
+needs = ["build/flow/7_eco.v"]
+
+[[fault]]
+patch = "tests/faults/termselect_reset.patch"
+command = "make x-check"
+says = "X CHECK FAIL"
+needs = ["build/flow/7_eco.v"]
+
+# The memory BIST run alone, the shorter of the two netlist runs
+[[fault]]
+name = "netlist_bist_stuck_bit"
+build = '''sed -i "/u_buf.bank\[0\].u_mem.u_macro /,/);/s/A_BIST_DIN({[^,]*,/A_BIST_DIN({1'b0,/" build/flow/7_eco.v'''
+command = "make netlist-bench NETLIST_RUNS=mbist"
+says = "errors in test mbist"
+needs = ["build/flow/7_eco.v"]
