@@ -29,7 +29,7 @@ Ordinary operation
      - A 240-sector BOT read with a slow host filled all 32 slots and block 84 had nowhere to go.
      - serious
      - Long commands split into device tasks of at most four sectors, each issued with its slots reserved.
-     - ``longread`` (240 sectors, host polling at 2 to 4 packets per microframe)
+     - ``longread`` (96 sectors, three times the 32 slots, host polling at 2 to 4 packets per microframe)
    * - O3
      - A parser context write and a CMD44 context read met on one SRAM port; one SRAM had three writers.
      - serious
