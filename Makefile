@@ -200,6 +200,28 @@ current-density: scripts/current_density.py
 	python3 scripts/current_density.py $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv \
 	  --def $(LAYOUT).def --lef $(TECH_LEF) $(addprefix --cell-lef ,$(CELL_LEFS)) 2>&1 | tee $(OWN_DIR)/current_density.log
 
+# Power integrity at the workload's peak: each SRAM's power from its counted reads and writes, then the static IR drop
+# of VDD and VSS and the current density of every grid segment with those powers. It reads sign-off's power run, so it
+# runs after the sign-off command. The grid is solved by OpenROAD, which sign-off runs, because the router's own solver
+# lumps the Metal1 rails into far fewer segments and its figures cannot be set beside sign-off's.
+.PHONY: power-integrity
+POWER_DIR := build/power_integrity
+SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+PAD_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(BOND_LEF)
+power-integrity: scripts/power_integrity.py scripts/ir_drop.tcl scripts/current_density.py signoff/kourou_udc.toml
+	mkdir -p $(POWER_DIR)
+	rm -f $(POWER_DIR)/*.csv $(POWER_DIR)/instance_power.tsv
+	python3 scripts/power_integrity.py sram --signoff $(SIGNOFF_OUT) --lib-dir $(SRAM_LIBS) \
+	  $(addprefix --pad-lef ,$(PAD_LEFS)) --config signoff/kourou_udc.toml --out $(POWER_DIR) 2>&1 \
+	  | tee $(POWER_DIR)/sram_power.log
+	IR_DEF=$(LAYOUT).def IR_POWER=$(POWER_DIR)/instance_power.tsv IR_OUT=$(POWER_DIR) \
+	  openroad -no_splash -exit scripts/ir_drop.tcl 2>&1 | tee $(POWER_DIR)/ir_drop.log
+	python3 scripts/power_integrity.py drop $(POWER_DIR)/VDD.voltage.csv $(POWER_DIR)/VSS.voltage.csv 2>&1 \
+	  | tee -a $(POWER_DIR)/ir_drop.log
+	python3 scripts/current_density.py $(POWER_DIR)/VDD.current.csv $(POWER_DIR)/VSS.current.csv \
+	  --def $(LAYOUT).def --lef $(TECH_LEF) $(addprefix --cell-lef ,$(CELL_LEFS)) --worst 20 2>&1 \
+	  | tee $(POWER_DIR)/current_density.log
+
 # Picture of the placed layout for the run records
 picture: $(FLOW_DIR)/3_5_place.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl
@@ -221,7 +243,8 @@ model:
 
 # The project's own checks on the routed, sealed and filled layout, then the whole sign-off
 signoff: gds clock-check scan-check x-check netlist-bench utilization-check signal-layers
-	status=0; signoff run signoff/kourou_udc.toml || status=$$?; $(MAKE) current-density; exit $$status
+	status=0; signoff run signoff/kourou_udc.toml || status=$$?; $(MAKE) current-density || status=1; \
+	  $(MAKE) power-integrity || status=1; exit $$status
 
 versions:
 	$(TOOL_VERSIONS)

@@ -402,8 +402,10 @@ def main():
     instance_index = index_rects([inst[3:7] + (inst,) for inst in instances])
 
     def inside_sram(x, y):
-        return any(left <= x <= right and low <= y <= high
-                   for _, _, _, left, low, right, high in sram_outlines)
+        for name, _, _, left, low, right, high in sram_outlines:
+            if left <= x <= right and low <= y <= high:
+                return name
+        return None
 
     def cell_pin_rects(net, layer, box):
         rects = []
@@ -430,6 +432,7 @@ def main():
     counts = defaultdict(int)
     sram_worst = {}
     sram_counts = defaultdict(int)
+    instance_worst = {}
     cell_metal = defaultdict(int)
     floored = defaultdict(int)
     orphan_cuts = defaultdict(int)
@@ -453,6 +456,8 @@ def main():
             sram_counts[layer] += 1
             if layer not in sram_worst or use > sram_worst[layer][0]:
                 sram_worst[layer] = record
+            if (sram, layer) not in instance_worst or use > instance_worst[(sram, layer)][0]:
+                instance_worst[(sram, layer)] = record
         if use > 1:
             over[(part, layer)] += 1
         listing.append(record)
@@ -565,6 +570,17 @@ def main():
                   f"{net} ({row[1] / dbu:g} {row[2] / dbu:g}), {amount * 1000:.4g} mA")
     if not sram_worst:
         print("  none")
+
+    # Straps and pins over each SRAM, by instance
+    sram_layers = [layer for layer in layers if any((name, layer) in instance_worst for name, *_ in sram_outlines)]
+    if sram_layers:
+        print()
+        print("worst use of the limit over each SRAM:")
+        print(f"  {'instance':<40} " + " ".join(f"{layer:>9}" for layer in sram_layers))
+        for name, *_ in sorted(sram_outlines):
+            uses = [instance_worst[(name, layer)][0] if (name, layer) in instance_worst else None
+                    for layer in sram_layers]
+            print(f"  {name:<40} " + " ".join(f"{use:>9.1%}" if use is not None else f"{'-':>9}" for use in uses))
 
     for (kind, layer), number in sorted(cell_metal.items()):
         print(f"note: {number} {layer} segments judged on the width of a {kind} shape from its LEF")
