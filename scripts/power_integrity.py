@@ -78,14 +78,22 @@ def pad_masters(paths):
 
 def read_window(signoff):
     report = json.loads(read_text(os.path.join(signoff, "report.json")))
-    figures = report.get("figures", {})
-    for name in ("workload_ns", "bench_workload_start_ns", "bench_workload_end_ns", "power_mw"):
+    figures = dict(report.get("figures", {}))
+    for name in ("workload_ns", "power_mw"):
         if name not in figures:
             stop(f"sign-off's report.json has no figure {name}; the power check must run first")
-    window = figures["bench_workload_end_ns"] - figures["bench_workload_start_ns"]
+
+    # The window is the one that the power check's own run of the workload printed
+    log = read_text(os.path.join(signoff, "activity", "run.log"))
+    for name in ("workload_start_ns", "workload_end_ns"):
+        match = re.search(rf"^FIGURE {name} ([\d.eE+-]+)$", log, re.M)
+        if not match:
+            stop(f"sign-off's workload run printed no FIGURE {name}")
+        figures[name] = float(match.group(1))
+    window = figures["workload_end_ns"] - figures["workload_start_ns"]
     if abs(figures["workload_ns"] - window) > 1.0:
         stop(f"sign-off's power covers {figures['workload_ns']:.0f} ns, not the workload window of {window:.0f} ns "
-             f"({figures['bench_workload_start_ns']:.0f} to {figures['bench_workload_end_ns']:.0f} ns); "
+             f"({figures['workload_start_ns']:.0f} to {figures['workload_end_ns']:.0f} ns); "
              "its [power] table must name the window")
     return figures["workload_ns"], figures
 
@@ -187,7 +195,7 @@ def sram(args):
             units[unit][0] += signoff_w
             units[unit][1] += watts
 
-    print(f"workload window {figures['bench_workload_start_ns']:.0f} to {figures['bench_workload_end_ns']:.0f} ns "
+    print(f"workload window {figures['workload_start_ns']:.0f} to {figures['workload_end_ns']:.0f} ns "
           f"({window_ns / 1000:.1f} us), sign-off's power {figures['power_mw']:.3f} mW with the pads")
     print()
     print(f"{'SRAM instance':<40} {'writes':>7} {'reads':>7} {'access mW':>10} {'leak uW':>8} {'total mW':>9} "
