@@ -13,7 +13,7 @@ kourou_udc,hold_slack_ns,0.041231
 kourou_udc,max_delays_ns,139.475
 kourou_udc,multicycles,3
 kourou_udc,period_ns,8.695
-kourou_udc,power_mw,26.3357
+kourou_udc,power_mw,40.0156
 kourou_udc,setup_slack_ns,0.071579
 kourou_udc,synth_cells,34269
 kourou_udc,timed_endpoints,105528

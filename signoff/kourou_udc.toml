@@ -46,6 +46,16 @@ sdc = ["constraints/mbist.sdc"]
 name = "tap"
 sdc = ["constraints/tap.sdc"]
 
+# Power over the testbench's workload window alone, where every tag is outstanding and both buffer ports stream.
+# The SRAM Liberty prices a clock edge by A_MEN, A_WEN and A_REN together, and the power analysis multiplies their
+# separate duties, so an access costs nearly nothing there. Each SRAM therefore gets the access power of the busiest
+# instance of its kind, from its counted reads and writes in the window (make power-integrity holds these to the count).
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.080
+macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.006
+
 # Sector buffer banks and the status SRAM
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
