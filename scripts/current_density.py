@@ -562,7 +562,7 @@ def main():
                   f"({row[4] / dbu:g} {row[5] / dbu:g}), {amount * 1000:.4g} mA, {shape}, {where}")
 
     print()
-    print("inside an SRAM outline (current set by the SRAM Liberty power model):")
+    print("inside an SRAM outline (estimates, resting on the SRAM Liberty power and LEF pins):")
     for layer in layers:
         if layer in sram_worst:
             use, density, amount, measure, _, net, row, where = sram_worst[layer]
@@ -576,11 +576,12 @@ def main():
     if sram_layers:
         print()
         print("worst use of the limit over each SRAM:")
-        print(f"  {'instance':<40} " + " ".join(f"{layer:>9}" for layer in sram_layers))
+        print(f"  {'instance':<40} " + " ".join(f"{layer:>9}" for layer in sram_layers) + "  worst segment")
         for name, *_ in sorted(sram_outlines):
-            uses = [instance_worst[(name, layer)][0] if (name, layer) in instance_worst else None
-                    for layer in sram_layers]
-            print(f"  {name:<40} " + " ".join(f"{use:>9.1%}" if use is not None else f"{'-':>9}" for use in uses))
+            records = [instance_worst.get((name, layer)) for layer in sram_layers]
+            uses = " ".join(f"{record[0]:>9.1%}" if record else f"{'-':>9}" for record in records)
+            use, _, amount, _, _, net, row, _ = max((record for record in records if record), key=lambda r: r[0])
+            print(f"  {name:<40} {uses}  {net} {row[0]} ({row[1] / dbu:g} {row[2] / dbu:g}), {amount * 1000:.4g} mA")
 
     for (kind, layer), number in sorted(cell_metal.items()):
         print(f"note: {number} {layer} segments judged on the width of a {kind} shape from its LEF")
