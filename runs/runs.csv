@@ -17,3 +17,5 @@ routed,routed.rst,detailed route,0.007,0.000,-1.297,6,0,1813870,RTL 163a58b; ext
 routed_1880,routed_1880.rst,detailed route,-0.455,-1.711,0.057,14,0,1818682,RTL ee6ec1d; core 1880; WNS and TNS from sign-off (slow setup); hold from the flow's timer; utilization 51.61%; core_clk insertion 2.448 ns skew 0.556 ns
 routed_slew,routed_1880.rst,detailed route,-0.161,-0.332,0.056,20,0,1819832,RTL 0336659; slews to 1.0 ns and loads to half the limits; WNS sign-off recovery; TNS sum of sign-off's setup and recovery misses; utilization 51.64%; insertion 2.139 ns skew 0.326 ns
 routed_eco,signoff.rst,sign-off,0.072,0.000,0.041,20,fill only,1821418,RTL 0336659; ECO on sign-off's parasitics; whole sign-off FAIL on fill DRC and routing top_layer (listed as a fault of the check); figures from sign-off; utilization 51.68%; insertion 2.140 ns skew 0.326 ns; IR 0.139%; current density 34.8% of the 60% limit
+power_window,power_integrity.rst,sign-off (power and IR),,,,,,,RTL 0336659; layout routed_eco; power and IR checks alone over the workload window with each SRAM's counted access power added (macro_mw); 40.0 mW with 19.6 mW in the pads; IR 0.146% VDD and 0.113% VSS
+power_integrity,power_integrity.rst,power integrity,,,,,,,make power-integrity on power_window; SRAMs 0.56 mW by counted accesses; IR at 1.25x 0.182% VDD and 0.140% VSS; current density 34.8% of the 60% limit (Metal1); at most 1.4% over a bank and 2.0% over a context SRAM
