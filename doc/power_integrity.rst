@@ -147,8 +147,9 @@ TopMetal2  13,064    0.175 mA/um  1.8%   VDD strap near the southeast VDD pad, (
 =========  ========  ===========  =====  =====================================================================
 
 Via figures are per cut. The straps over the SRAMs carry their own current and the current that passes over them to
-the logic around. Over each bank the worst segment uses at most 1.4% of the limit, and over the context SRAMs at most
-2.0%, both on TopVia1 where the Metal5 straps meet TopMetal1:
+the logic around. Over the banks the worst segment uses 1.4% of the limit (bank 7, the TopVia1 array at (1935.9,
+2080.94), 0.019 mA), and over the context SRAMs 2.0% (``u_task.ctx_prog``, the TopVia1 array at (734.83, 880.94),
+0.014 mA). In every SRAM the worst place is where its Metal5 straps meet TopMetal1:
 
 =====================  ======  ======  ======  =======  =========  =======  =========
 SRAM                   Metal4  Via4    Metal5  TopVia1  TopMetal1  TopVia2  TopMetal2

@@ -580,8 +580,9 @@ def main():
         for name, *_ in sorted(sram_outlines):
             records = [instance_worst.get((name, layer)) for layer in sram_layers]
             uses = " ".join(f"{record[0]:>9.1%}" if record else f"{'-':>9}" for record in records)
-            use, _, amount, _, _, net, row, _ = max((record for record in records if record), key=lambda r: r[0])
-            print(f"  {name:<40} {uses}  {net} {row[0]} ({row[1] / dbu:g} {row[2] / dbu:g}), {amount * 1000:.4g} mA")
+            (use, _, amount, _, _, net, row, _), layer = max(
+                ((record, layer) for record, layer in zip(records, sram_layers) if record), key=lambda pair: pair[0][0])
+            print(f"  {name:<40} {uses}  {net} {layer} ({row[1] / dbu:g} {row[2] / dbu:g}), {amount * 1000:.4g} mA")
 
     for (kind, layer), number in sorted(cell_metal.items()):
         print(f"note: {number} {layer} segments judged on the width of a {kind} shape from its LEF")
