@@ -339,9 +339,15 @@ model:
 	$(MAKE) -C model
 
 # The project's own checks on the routed, sealed and filled layout, then the whole sign-off
+SIGNOFF_ARGS ?=
 signoff: gds clock-check scan-check x-check netlist-bench bsdl-check pinout-check utilization-check signal-layers
-	status=0; signoff run signoff/kourou_udc.toml || status=$$?; $(MAKE) current-density || status=1; \
+	status=0; signoff run signoff/kourou_udc.toml $(SIGNOFF_ARGS) || status=$$?; $(MAKE) current-density || status=1; \
 	  $(MAKE) power-integrity || status=1; exit $$status
+
+# The release bars on the same build, after make signoff
+.PHONY: release
+release:
+	signoff run signoff/kourou_udc.toml --release --out build/release
 
 versions:
 	$(TOOL_VERSIONS)
