@@ -45,7 +45,8 @@ eMMC sectors per microframe       7.88       ceiling about 10 of the eMMC bus
 window                            1.0 ms     3,284,700 to 4,284,700 ns, eight microframes
 ================================  =========  =================================================
 
-The data rate reaches 81% of the bus ceiling. The runs take 216 to 270 s of processor time together against the
+The data rate reaches 81% of the bus ceiling, and *Workload throughput* shows from the run's own
+counts what holds it there. The runs take 216 to 270 s of processor time together against the
 40 s aim, because each data run waits about 2.9 ms of chip time for eMMC identification at 399 kHz and the suspend
 and bus-reset cases wait 3 ms by protocol, at about 0.3 ms of chip time a second. This stays open in ``tb/pending``.
 Gate-level runs were not made yet.
