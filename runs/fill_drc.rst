@@ -70,3 +70,19 @@ Metal3      (1200, 400)   23.30%      27.13%
 Over the whole die the fill gives Activ 36.9%, GatPoly 16.4%, Metal1 40.0%, Metal2 40.5%, Metal3 49.2%, Metal4 50.9%
 and Metal5 51.3%. Metal1 lost 4% against the free origin, and stays above its 35% global minimum. The fill takes
 28 minutes, 15 of them for the small Metal2 squares.
+
+Sign-off's DRC
+--------------
+
+``signoff run --only drc`` on this fill (``build/drc_fill3``, 113 minutes on a loaded machine) marked nothing in the
+main rules, the six groups of extra rules or the density deck. Its one failed item was the ``kourou_udc:drc`` row in
+``signoff/pending``, which it asks to remove once nothing fails under it, and the row was removed::
+
+    FAIL  drc          3 of 4 items passed, 6766 s
+            fail pending/*: nothing fails under the pending row kourou_udc:drc: remove the row
+            note: not counted: 1026 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2,
+            Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+The density deck read the die's global figures as Activ 36.89%, GatPoly 16.41%, Metal1 40.01%, Metal2 40.53%,
+Metal3 49.20%, Metal4 50.91%, Metal5 51.32%, TopMetal1 36.89% and TopMetal2 31.42%, each inside its bounds. The
+Pad.fR markers are the kit's bond pad against its own I/O cell, which the sign-off command notes and does not count.
