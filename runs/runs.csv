@@ -19,3 +19,5 @@ routed_slew,routed_1880.rst,detailed route,-0.161,-0.332,0.056,20,0,1819832,RTL 
 routed_eco,signoff.rst,sign-off,0.072,0.000,0.041,20,fill only,1821418,RTL 0336659; ECO on sign-off's parasitics; whole sign-off FAIL on fill DRC and routing top_layer (listed as a fault of the check); figures from sign-off; utilization 51.68%; insertion 2.140 ns skew 0.326 ns; IR 0.139%; current density 34.8% of the 60% limit
 power_window,power_integrity.rst,sign-off (power and IR),,,,,,,RTL 0336659; layout routed_eco; power and IR checks alone over the workload window with each SRAM's counted access power added (macro_mw); 40.0 mW with 19.6 mW in the pads; IR 0.146% VDD and 0.113% VSS
 power_integrity,power_integrity.rst,power integrity,,,,,,,make power-integrity on power_window; SRAMs 0.56 mW by counted accesses; IR at 1.25x 0.182% VDD and 0.140% VSS; current density 34.8% of the 60% limit (Metal1); at most 1.4% over a bank and 2.0% over a context SRAM
+kit_fill,fill_drc.rst,fill,,,,,density fails,,routed_eco layout; the kit's KLayout fill generator from the PDK path; 62 min at 20.8 GB; 800 um windows under 25% on Metal2 (9; worst 16.90%) to Metal5 (9; 18.40%); not used
+drc_fill3,fill_drc.rst,sign-off (drc),,,,,0,,routed_eco layout with the fill of be6e6aa; main; extra and density rules clean; only the stale pending row failed; Metal2 worst window 26.14% and Metal3 27.13% by the project's own window sums
