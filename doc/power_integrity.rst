@@ -180,6 +180,15 @@ These figures rest on the SRAM models, and are estimates:
 
 Every power figure comes from a run of the workload without cell delays, so glitches are left out.
 
+Closure run
+-----------
+
+The whole sign-off run ``closure`` ran ``make power-integrity`` again after the testbench's own waits were cut, which
+moved the workload window 250 us earlier (3,034,730 to 4,034,730 ns). Sign-off's power over the new window was
+39.8 mW, and the figures here moved little: IR drop at 1.25 times 0.180% on VDD
+(1.557 mV at the workload's power) and 0.139% on VSS, and 34.7% of the current limit at worst, on the same Metal1
+rail. No segment or via is over its limit. The tables above remain those of run ``power_integrity``.
+
 Rebuilding the figures
 ----------------------
 

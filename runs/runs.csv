@@ -21,3 +21,5 @@ power_window,power_integrity.rst,sign-off (power and IR),,,,,,,RTL 0336659; layo
 power_integrity,power_integrity.rst,power integrity,,,,,,,make power-integrity on power_window; SRAMs 0.56 mW by counted accesses; IR at 1.25x 0.182% VDD and 0.140% VSS; current density 34.8% of the 60% limit (Metal1); at most 1.4% over a bank and 2.0% over a context SRAM
 kit_fill,fill_drc.rst,fill,,,,,density fails,,routed_eco layout; the kit's KLayout fill generator from the PDK path; 62 min at 20.8 GB; 800 um windows under 25% on Metal2 (9; worst 16.90%) to Metal5 (9; 18.40%); not used
 drc_fill3,fill_drc.rst,sign-off (drc),,,,,0,,routed_eco layout with the fill of be6e6aa; main; extra and density rules clean; only the stale pending row failed; Metal2 worst window 26.14% and Metal3 27.13% by the project's own window sums
+closure,signoff.rst,sign-off,0.072,0.000,0.041,,0,1821418,make signoff from a clean checkout at 04dd252 (RTL 0336659); SIGNOFF PASS 30 passed; DRC clean with extra rules and density; 7_eco identical to routed_eco; power 39.8 mW; IR 0.145% VDD; at 1.25x 0.180% VDD and 0.139% VSS; current density 34.7% of the 60% limit; every own check passes
+release_1.0,signoff.rst,sign-off (release),0.072,0.000,0.041,,0,1821418,signoff run --release on the closure build; SIGNOFF PASS 31 passed; extra DRC rules left out as for any release over 10;000 cells

@@ -1,9 +1,9 @@
 name,figure,value
-kourou_udc,bench_bulk_packets_per_microframe,30.63
-kourou_udc,bench_data_packets_per_microframe,7.75
-kourou_udc,bench_emmc_sectors_per_microframe,7.88
-kourou_udc,bench_workload_end_ns,4.28466e+06
-kourou_udc,bench_workload_start_ns,3.28466e+06
+kourou_udc,bench_bulk_packets_per_microframe,30
+kourou_udc,bench_data_packets_per_microframe,7.62
+kourou_udc,bench_emmc_sectors_per_microframe,8
+kourou_udc,bench_workload_end_ns,4.03473e+06
+kourou_udc,bench_workload_start_ns,3.03473e+06
 kourou_udc,cell_area_um2,1.00296e+06
 kourou_udc,core_area_um2,3.52417e+06
 kourou_udc,die_area_um2,6.76e+06
@@ -13,7 +13,7 @@ kourou_udc,hold_slack_ns,0.041231
 kourou_udc,max_delays_ns,139.475
 kourou_udc,multicycles,3
 kourou_udc,period_ns,8.695
-kourou_udc,power_mw,40.0156
+kourou_udc,power_mw,39.8162
 kourou_udc,setup_slack_ns,0.071579
 kourou_udc,synth_cells,34269
 kourou_udc,timed_endpoints,105528

@@ -1,6 +1,63 @@
 Whole sign-off of the routed chip
 =================================
 
+Closure run
+-----------
+
+Run ``closure`` is ``make signoff SIGNOFF_ARGS="--record -j 8"`` from a clean clone with ``build/`` empty. It
+rebuilt the chip from synthesis through the timing ECO, the GDS with seal ring and fill, and the project's own
+checks, then ran the sign-off command whole and the current-density and power-integrity checks on its output. The
+clone was made at ``22001bf`` and moved to ``04dd252`` while synthesis ran, before the sign-off command started. That
+commit only takes the DRC row out of ``signoff/pending`` (``fill_drc.rst``), and no make target reads that file. The
+flow gave the same ``7_eco`` DEF and netlist, byte for byte, as the build of run ``routed_eco`` (SHA-256
+``0fbaca26...`` for the DEF), so the layout, its parasitics and its timing are those of ``routed_eco``, and only the
+fill, the testbench and the sign-off configuration changed. The last line::
+
+    SIGNOFF PASS kourou_udc: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The whole run started at 04:08 and ended at 07:47, of which the sign-off command took three hours from 04:47 on a
+machine shared with the release run. Mutants (2.7 hours) and DRC with the extra rules (2.4 hours) took longest.
+
+==============  ==========================================================================================
+check           result
+==============  ==========================================================================================
+slack           84 of 84: setup +0.072 ns (slow, func, mbist and tap), +1.120 ns (shift), hold +0.041 ns (fast),
+                the same as ``routed_eco`` to the picosecond
+drc             pass: main rules, the six groups of extra rules and density; 1026 Pad.fR markers where the
+                kit's bond pad meets its own I/O cell, noted and not counted
+lvs             26 of 26
+ir              VDD 0.145% (1.57 mV) at the workload's power, against 1.6%
+power           39.8 mW at the slow corner over the workload window, 0.77 mW of it in the SRAMs by their
+                counted accesses (``macro_mw``), 19.7 mW in the pads
+gatesim         24 of 24, the synthesized and the final netlist, three random starts and all ones
+mutants         28 of 30 caught, and 18 of 20 in control logic; survivors 23, 27, 95 and 102
+coverage        95.5% of lines, 92.3% of branches
+faults          10 of 10: the three checker faults and a bad input to each of seven own checks
+bench           17 of 17; the twelve runs took 300 s
+goals           bulk packets 30.00 per microframe (13 at least), die 6.76 mm2 (6.76 at most)
+others          lock, design, size, structure, crossings, placement, macros, grid, routing, antenna,
+                corners, parasitics, electrical, clocks, sdc, constrained, exceptions, equiv, rtl pass
+==============  ==========================================================================================
+
+The own checks in the same run all passed: core clock insertion 2.140 ns and skew 0.326 ns, four trunk nets at the
+rule's width (2,595 um), scan shift through eight chains of 1,136 and 1,137 flops, the X check on the RTL and the
+netlist, memory BIST (MBIST_STATUS 0001 after 144 us) and boundary scan on the final netlist, the BSDL run, the
+pinout, utilization 51.68%, signal layers, current density on sign-off's currents (34.7% of the 60% limit at worst,
+on a Metal1 rail) and power integrity (IR at 1.25 times 0.180% on VDD and 0.139% on VSS, no segment over its
+limit). ``make views`` then built and read back every hand-off view.
+
+The release run (``make release``, ``signoff run --release -j 6 --out build/release``) was started on the same build
+when the whole run began, because a run after it would not have ended in the time left, and ran beside it. Its last
+line::
+
+    SIGNOFF PASS kourou_udc: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its DRC leaves out the kit's extra rules, as a release of over 10,000 cells does, and its record check found the
+figures that the whole run had written to ``runs/signoff.csv`` again.
+
+First whole run, ``routed_eco``
+-------------------------------
+
 The sign-off command ran whole on run ``routed_eco`` (``signoff run signoff/kourou_udc.toml --record``, commit
 ``24a3274``, RTL ``0336659``), in all four modes at the slow, typical and fast corners, and wrote its main figures
 to ``runs/signoff.csv``, which that command generates. It took 2 hours on a shared machine, most of it in DRC and the
@@ -29,7 +86,7 @@ others          lock, design, size, structure, crossings, placement, macros, gri
 ==============  ==========================================================================================
 
 DRC
----
+~~~
 
 Every marker is on fill::
 
@@ -50,23 +107,24 @@ shapes under 0.42 um apart on any layer, and no fill touching a pad or SRAM shap
 (``--only drc``) was started and had not finished when these records were written. By then its density part had
 marked M2Fil.h in 5 windows and M3Fil.h in 2, and five of its six groups of extra rules had marked nothing, M2Fil.b
 included. Its other parts had not ended, so GFil.j and the grid rules were not yet read on it. The GatPoly fill, the Metal1
-fill's origin and the Metal2 and Metal3 density over the banks are not yet changed.
+fill's origin and the Metal2 and Metal3 density were mended after it (``fill_drc.rst``).
 
 Routing
--------
+~~~~~~~
 
 ``top_layer`` counts port pins as nets above Metal5, and the kit draws each port's bond-pad opening on TopMetal2. The
 router's wires stay on Metal2 to Metal5, which ``make signal-layers`` shows on the routed DEF (``own_checks.rst``).
-The item is listed as a fault of the check.
+The item was listed as a fault of the check. The locked limits no longer hold ``top_layer``, and ``make
+signal-layers`` is the measure of the specification's signal layers.
 
 Estimates
----------
+~~~~~~~~~
 
 IR drop and current density take the SRAMs' current from their Liberty power models, which give all eleven 18 uW in
 the workload. The figures inside the SRAM outlines are therefore estimates.
 
 RTL freeze
-----------
+~~~~~~~~~~
 
 The RTL is frozen at commit ``0336659``, the RTL of this run. The routed chip has 1.003 mm2 of cells (antenna diodes
 included) and 0.818 mm2 of macros, 51.7% of its 1,880 um square core, against the specification's 52%. The die is
