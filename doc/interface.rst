@@ -641,8 +641,14 @@ Identification and bus setup
 
 After the chip reset the host runs the steps below once. A core reset keeps the result. A step fails on a response
 time-out or a response with a bad start, index, CRC or end bit, and on a data error for CMD8. A failed step stops the
-sequence in state 7 until the next chip reset. The card status bits of these responses, SWITCH_ERROR included, are
-not checked.
+sequence in state 7 until the next chip reset and adds one to the eMMC error count.
+
+A device reports a refused CMD6 in the status of the next command, not in the R1b of the CMD6 itself (JEDEC e-MMC 5.1,
+section Device status). Every CMD6 is therefore followed, once its busy has ended, by CMD13 with RCA 1, and SWITCH_ERROR
+(bit 7) in that status fails the switch's step as a bad response would. The other card status bits of the CMD13, and
+those of every other response in this table, are not checked. The CMD13 after HS_TIMING still runs at 399 kHz with
+CMD open drain, because a device that refused HS_TIMING keeps backward-compatible timing, which allows 26 MHz at most.
+The clock moves to 28.75 MHz only once that status is good.
 
 .. list-table::
    :header-rows: 1
@@ -697,30 +703,54 @@ not checked.
      - CMD6
      - 03B90100h
      - R1b
-     - HS_TIMING = 1. The clock moves to 28.75 MHz at the next falling edge
+     - HS_TIMING = 1
    * - 10
+     - CMD13
+     - 00010000h
+     - R1
+     - status of step 9, at 399 kHz. Then the clock moves to 28.75 MHz at the next falling edge
+   * - 11
      - CMD6
      - 03B70200h
      - R1b
      - BUS_WIDTH = 2 (8-bit SDR)
-   * - 11
+   * - 12
+     - CMD13
+     - 00010000h
+     - R1
+     - status of step 11
+   * - 13
      - CMD8
      - 00000000h
      - R1
      - EXT_CSD over 8-bit SDR: DEVICE_TYPE [196] bit 2, CMDQ_DEPTH [307] bits 4:0, CMDQ_SUPPORT [308] bit 0
-   * - 12
+   * - 14
      - CMD6
      - 03B70600h
      - R1b
      - BUS_WIDTH = 6 (8-bit DDR), only when DEVICE_TYPE bit 2 and ``ddr_enable`` are set
-   * - 13
+   * - 15
+     - CMD13
+     - 00010000h
+     - R1
+     - status of step 14, only after step 14. The bus moves to 8-bit DDR once it is good
+   * - 16
      - CMD6
      - 030F0100h
      - R1b
      - CMDQ_MODE_EN = 1, only when CMDQ_SUPPORT bit 0 and ``cmdq_enable`` are set. Otherwise state 6
+   * - 17
+     - CMD13
+     - 00010000h
+     - R1
+     - status of step 16, only after step 16. Then state 3
 
-SEC_COUNT is not read. Without step 12 the bus stays 8-bit SDR. Without step 13 no command is served (see Open points).
-The CMD line is open drain up to step 9 and push-pull from the clock switch on.
+SEC_COUNT is not read. Without step 14 the bus stays 8-bit SDR. Without step 16 no command is served (see Open points).
+The CMD line is open drain up to step 10 and push-pull from the clock switch on.
+
+A device that refuses a switch, or fails any other step, leaves the chip in state 7 with the eMMC error count at 1.
+The USB side still enumerates and answers control requests, and READ and WRITE commands are taken and never completed,
+as for a device that is not identified (see Open points).
 
 Command queuing
 ---------------
@@ -806,7 +836,7 @@ instruction      opcode  data register                length  effect
 ===============  ======  ===========================  ======  =====================================================
 EXTEST           00000   boundary                     103     the boundary update stage drives every output and
                                                               enable
-IDCODE           00001   device identification        32      reads 04B55FFDh
+IDCODE           00001   device identification        32      reads 14B55FFDh
 SAMPLE/PRELOAD   00010   boundary                     103     pins captured, update stage loaded, function kept
 CLAMP            00011   bypass                       1       the update stage drives the pads, as in EXTEST
 SCAN_MODE        01000   bypass                       1       test mode (see Scan mode). Private
@@ -815,8 +845,9 @@ MBIST_STATUS     01010   MBIST status                 13      memory BIST result
 BYPASS           11111   bypass                       1       every other opcode selects it too
 ===============  ======  ===========================  ======  =====================================================
 
-The IDCODE is version 0h, part number 4B55h, manufacturer field 7FEh and bit 0 set. The manufacturer field is a
-placeholder that the owner's JEP106 code replaces before release.
+The IDCODE is version 1h, part number 4B55h, manufacturer field 7FEh and bit 0 set. Release 1.0, whose identification
+does not read the device status after a switch, reads version 0h (04B55FFDh). The manufacturer field is a placeholder
+that the owner's JEP106 code replaces before release.
 
 Memory BIST
 -----------
@@ -1031,6 +1062,8 @@ The sources leave these points open. Each needs a decision before the behaviour 
 * While the eMMC device is not identified, has failed identification (state 7) or runs without command queuing
   (state 6), READ and WRITE commands are taken and never completed. Only an abort (task management, bus reset,
   SET_CONFIGURATION, SET_INTERFACE) or a Mass Storage Reset ends them.
+* The status that the CMD13 after each switch reads is checked for SWITCH_ERROR alone. A device error reported there
+  in another bit (ERROR or CC_ERROR) is not acted on, and the read clears it.
 * ``cmdq_enable`` and ``ddr_enable`` act only at identification, which follows the chip reset that also sets them to
   1, so a vendor write reaches identification only in the short time before its EXT_CSD step. Nothing runs the
   identification again.
