@@ -327,6 +327,20 @@ picture: $(FLOW_DIR)/3_5_place.odb scripts/picture.tcl
 layout-picture: $(LAYOUT).odb scripts/picture.tcl
 	PICTURE_DEF=$(LAYOUT).def PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl
 
+# Release 1.1: the frozen RTL and testbench of release 1.0 with the ECO's patches applied, in a copy
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/applied
+$(ECO_SRC)/applied: $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	touch $@
+
 # Sign-off's lock, design, testbench, mutant and coverage checks; items listed in signoff/pending leave it open, not failed
 bench:
 	signoff run signoff/kourou_udc.toml --only lock,design,bench,mutants,coverage
