@@ -97,35 +97,59 @@ $(ECO_SPEF): $(FLOW_DIR)/6_final.odb signoff/kourou_udc.toml
 	signoff run signoff/kourou_udc.toml --only parasitics -D layout=6_final --out $(FLOW_DIR)/eco_signoff
 
 # Timing ECO on the routed chip: repair on sign-off's parasitics, the router again over the changed nets, fill cells
-LAYOUT := $(FLOW_DIR)/7_eco
-eco: $(LAYOUT).odb
-$(LAYOUT).odb: $(FLOW_DIR)/6_final.odb $(ECO_SPEF) flow/eco.tcl flow/scenes.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
-	$(PNR) flow/eco.tcl 2>&1 | tee $(LAYOUT).log
+eco: $(FLOW_DIR)/7_eco.odb
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb $(ECO_SPEF) flow/eco.tcl flow/scenes.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
+	$(PNR) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/7_eco.log
+
+# The chip that the own checks, the views and sign-off read: release 1.1, release 1.0's routed chip after the
+# functional ECO, unless RELEASE=1.0 is given
+RELEASE ?= 1.1
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ifeq ($(RELEASE),1.0)
+  LAYOUT := $(FLOW_DIR)/7_eco
+  SIGNOFF_CONFIG := signoff/kourou_udc.toml
+  SOURCES_READY :=
+  SOURCE_ROOT :=
+  BSDL ?= doc/bsdl/kourou_udc.bsd
+else ifeq ($(RELEASE),1.1)
+  LAYOUT := $(ECO_DIR)/8_eco
+  SIGNOFF_CONFIG := signoff/kourou_udc_eco1.toml
+  SOURCES_READY := $(ECO_SRC)/applied
+  SOURCE_ROOT := $(ECO_SRC)/
+  BSDL ?= doc/bsdl/kourou_udc_1_1.bsd
+else
+  $(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # GDS with the kit's cell layouts, seal ring and fill
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 DIE_UM := 2600
-gds: $(LAYOUT).gds
+gds: $(FLOW_DIR)/7_eco.gds
 $(FLOW_DIR)/sealring.gds:
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
 	  -rd width=$(DIE_UM) -rd height=$(DIE_UM) -rd output=$@ 2>&1 | tee $(FLOW_DIR)/sealring.log
-$(LAYOUT).gds: $(LAYOUT).odb $(FLOW_DIR)/sealring.gds scripts/gds.py scripts/fill.py
-	python3 scripts/gds.py $(LAYOUT).def $(FLOW_DIR)/sealring.gds $(LAYOUT)_merged.gds 2>&1 | tee $(LAYOUT)_gds.log
-	python3 scripts/fill.py $(LAYOUT)_merged.gds $@ 2>&1 | tee -a $(LAYOUT)_gds.log
+$(FLOW_DIR)/7_eco.gds $(ECO_DIR)/8_eco.gds: %.gds: %.odb $(FLOW_DIR)/sealring.gds scripts/gds.py scripts/fill.py
+	python3 scripts/gds.py $*.def $(FLOW_DIR)/sealring.gds $*_merged.gds 2>&1 | tee $*_gds.log
+	python3 scripts/fill.py $*_merged.gds $@ 2>&1 | tee -a $*_gds.log
 
 # Core clock insertion and skew on the routed layout, and the trunk's width from the pad to the root
 clock-check: $(LAYOUT).odb scripts/clock_check.tcl scripts/clock_trunk.py
-	CLOCK_CHECK_DB=$(LAYOUT).odb $(PNR) scripts/clock_check.tcl 2>&1 | tee $(FLOW_DIR)/clock_check.log
-	python3 scripts/clock_trunk.py $(TECH_LEF) $(LAYOUT).def 2>&1 | tee $(FLOW_DIR)/clock_trunk.log
+	mkdir -p $(OWN_DIR)
+	CLOCK_CHECK_DB=$(LAYOUT).odb $(PNR) scripts/clock_check.tcl 2>&1 | tee $(OWN_DIR)/clock_check.log
+	python3 scripts/clock_trunk.py $(TECH_LEF) $(LAYOUT).def 2>&1 | tee $(OWN_DIR)/clock_trunk.log
 
 # The project's own checks on the routed design, with their logs in build/owncheck
-OWN_DIR := build/owncheck
+OWN_DIR := build/owncheck/$(RELEASE)
 KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS := $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT_VIEWS)/sg13g2_io/verilog/sg13g2_io.v $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CHECK_RTL = $(addprefix $(SOURCE_ROOT),$(RTL_FILES))
+CHECK_BENCH = $(addprefix $(SOURCE_ROOT),$(BENCH_FILES))
 GATE_NETLIST ?= $(LAYOUT).v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 NETLIST_RUNS := mbist jtag
@@ -140,19 +164,19 @@ scan-check: $(GATE_NETLIST) $(SCAN_CHAINS) tests/scan_shift_tb.sv tb/jtag_driver
 	grep -q '^SCAN PASS' $(OWN_DIR)/scan_check.log
 
 # No pad drive or enable unknown once reset has acted, from X, on the RTL and on the routed netlist
-x-check: $(RTL_FILES) $(GATE_NETLIST) tests/x_check_tb.sv
+x-check: $(SOURCES_READY) $(GATE_NETLIST) tests/x_check_tb.sv
 	mkdir -p $(OWN_DIR)
-	$(call SIM_RTL,x_check_tb,$(CELL_MODELS) $(RTL_FILES) tests/x_check_tb.sv $(X_CHECK_ARGS)) 2>&1 | tee $(OWN_DIR)/x_check_rtl.log
+	$(call SIM_RTL,x_check_tb,$(CELL_MODELS) $(CHECK_RTL) tests/x_check_tb.sv $(X_CHECK_ARGS)) 2>&1 | tee $(OWN_DIR)/x_check_rtl.log
 	grep -q '^X CHECK PASS' $(OWN_DIR)/x_check_rtl.log
 	$(call SIM_GATES,x_check_tb,$(CELL_MODELS) $(GATE_NETLIST) tests/x_check_tb.sv $(X_CHECK_ARGS)) 2>&1 \
 	  | tee $(OWN_DIR)/x_check_netlist.log
 	grep -q '^X CHECK PASS' $(OWN_DIR)/x_check_netlist.log
 
 # The testbench's memory BIST and boundary-scan runs on the routed netlist, at zero delay
-netlist-bench: $(GATE_NETLIST) $(BENCH_FILES)
+netlist-bench: $(GATE_NETLIST) $(SOURCES_READY)
 	mkdir -p $(OWN_DIR)
 	for test in $(NETLIST_RUNS); do \
-	  $(call SIM_GATES,kourou_udc_tb,$(CELL_MODELS) $(GATE_NETLIST) $(BENCH_FILES) +test=$$test +period_ns=8.695) 2>&1 \
+	  $(call SIM_GATES,kourou_udc_tb,$(CELL_MODELS) $(GATE_NETLIST) $(CHECK_BENCH) +test=$$test +period_ns=8.695) 2>&1 \
 	    | tee $(OWN_DIR)/netlist_$$test.log; \
 	  grep -q '^BENCH PASS' $(OWN_DIR)/netlist_$$test.log; \
 	  if grep -q 'BENCH FAIL' $(OWN_DIR)/netlist_$$test.log; then exit 1; fi; \
@@ -160,7 +184,6 @@ netlist-bench: $(GATE_NETLIST) $(BENCH_FILES)
 
 # Boundary scan of the routed netlist as the BSDL describes it: opcodes, IDCODE, register lengths, and every
 # cell's place, function, control cell and safe value, read from the BSDL into the testbench's include file
-BSDL ?= doc/bsdl/kourou_udc.bsd
 bsdl-check: $(GATE_NETLIST) $(BSDL) scripts/bsdl.py tests/bsdl_tb.sv tb/jtag_driver.sv
 	mkdir -p $(OWN_DIR)
 	python3 scripts/bsdl.py $(BSDL) --netlist $(GATE_NETLIST) --include $(OWN_DIR)/bsdl.svh 2>&1 \
@@ -214,7 +237,6 @@ pinout-check: $(PINOUT_INPUTS)
 # Supply current density of every grid segment and via from sign-off's IR run, against 60% of the LEF's DC limit at
 # 1.25 times the workload current; it reads the sign-off output, so it runs after the sign-off command
 .PHONY: current-density
-SIGNOFF_OUT ?= build/signoff/kourou_udc
 CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
   $(BOND_LEF) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
@@ -227,7 +249,7 @@ current-density: scripts/current_density.py
 # and SPEF at each corner and the constraints of every mode, each read back by a tool. The SPEF files are sign-off's
 # own extraction of $(LAYOUT), so the views follow the sign-off run.
 .PHONY: views
-VIEWS_DIR := build/views
+VIEWS_DIR := build/views/$(RELEASE)
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 VIEW_NETLIST := $(VIEWS_DIR)/kourou_udc.v
@@ -302,14 +324,14 @@ current-sample:
 # runs after the sign-off command. The grid is solved by OpenROAD, which sign-off runs, because the router's own solver
 # lumps the Metal1 rails into far fewer segments and its figures cannot be set beside sign-off's.
 .PHONY: power-integrity
-POWER_DIR := build/power_integrity
+POWER_DIR := build/power_integrity/$(RELEASE)
 SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 PAD_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(BOND_LEF)
-power-integrity: scripts/power_integrity.py scripts/ir_drop.tcl scripts/current_density.py signoff/kourou_udc.toml
+power-integrity: scripts/power_integrity.py scripts/ir_drop.tcl scripts/current_density.py $(SIGNOFF_CONFIG)
 	mkdir -p $(POWER_DIR)
 	rm -f $(POWER_DIR)/*.csv $(POWER_DIR)/instance_power.tsv
 	python3 scripts/power_integrity.py sram --signoff $(SIGNOFF_OUT) --lib-dir $(SRAM_LIBS) \
-	  $(addprefix --pad-lef ,$(PAD_LEFS)) --config signoff/kourou_udc.toml --out $(POWER_DIR) 2>&1 \
+	  $(addprefix --pad-lef ,$(PAD_LEFS)) --config $(SIGNOFF_CONFIG) --out $(POWER_DIR) 2>&1 \
 	  | tee $(POWER_DIR)/sram_power.log
 	IR_DEF=$(LAYOUT).def IR_POWER=$(POWER_DIR)/instance_power.tsv IR_OUT=$(POWER_DIR) \
 	  openroad -no_splash -exit scripts/ir_drop.tcl 2>&1 | tee $(POWER_DIR)/ir_drop.log
@@ -328,8 +350,6 @@ layout-picture: $(LAYOUT).odb scripts/picture.tcl
 	PICTURE_DEF=$(LAYOUT).def PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl
 
 # Release 1.1: the frozen RTL and testbench of release 1.0 with the ECO's patches applied, in a copy
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 .PHONY: eco-sources
@@ -341,27 +361,36 @@ $(ECO_SRC)/applied: $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES)
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch; done
 	touch $@
 
-# Sign-off's lock, design, testbench, mutant and coverage checks; items listed in signoff/pending leave it open, not failed
-bench:
-	signoff run signoff/kourou_udc.toml --only lock,design,bench,mutants,coverage
+# Release 1.0's routed chip, rebuilt, against the checksums of its signed-off build
+.PHONY: release-1.0-check
+release-1.0-check: $(FLOW_DIR)/7_eco.odb
+	cd $(FLOW_DIR) && sha256sum --check $(CURDIR)/eco/release_1_0.sha256
 
-# Continuous integration: about 50 minutes, most of it the mutant and coverage runs of the testbench
+# Sign-off's lock, design, testbench, mutant and coverage checks; items listed in signoff/pending leave it open, not failed
+bench: $(SOURCES_READY)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+
+# Continuous integration: the bench checks of the release, then release 1.0's flow through placement, which the
+# functional ECO leaves as it is, with its equivalence, early sign-off and floorplan checks
 ci: bench detail constraints equiv early check-floorplan
 
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model
 
-# The project's own checks on the routed, sealed and filled layout, then the whole sign-off
+# The project's own checks on the routed, sealed and filled layout, then the whole sign-off. For release 1.1 this
+# rebuilds release 1.0 first and checks it against its checksums.
 SIGNOFF_ARGS ?=
-signoff: gds clock-check scan-check x-check netlist-bench bsdl-check pinout-check utilization-check signal-layers
-	status=0; signoff run signoff/kourou_udc.toml $(SIGNOFF_ARGS) || status=$$?; $(MAKE) current-density || status=1; \
+RELEASE_CHECK := $(if $(filter 1.1,$(RELEASE)),release-1.0-check)
+signoff: $(LAYOUT).gds $(RELEASE_CHECK) clock-check scan-check x-check netlist-bench bsdl-check pinout-check \
+  utilization-check signal-layers
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; $(MAKE) current-density || status=1; \
 	  $(MAKE) power-integrity || status=1; exit $$status
 
 # The release bars on the same build, after make signoff
 .PHONY: release
 release:
-	signoff run signoff/kourou_udc.toml --release --out build/release
+	signoff run $(SIGNOFF_CONFIG) --release --out build/release/$(RELEASE)
 
 versions:
 	$(TOOL_VERSIONS)

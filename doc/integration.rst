@@ -164,6 +164,30 @@ host driver wrote, and the USB error count keeps counting. Two settings matter t
 SET_CONFIGURATION, SET_INTERFACE and the Mass Storage Reset flush the chip's crossing FIFOs, and their status stage
 gets NAK until the flush is over, a few round trips between the two clock domains.
 
+Revisions
+=========
+
+Two revisions share the pinout, the pad ring and the layout outside a few hundred cells of the eMMC host and the TAP.
+Software and testers tell them apart by the IDCODE's version field:
+
+========  ===========  =====================================================  ==============================
+release   IDCODE       change                                                 BSDL
+========  ===========  =====================================================  ==============================
+1.0       04B55FFDh    first release                                          ``doc/bsdl/kourou_udc.bsd``
+1.1       14B55FFDh    the device status is read with CMD13 after every       ``doc/bsdl/kourou_udc_1_1.bsd``
+                       CMD6 of the bus setup, and a refused switch fails
+                       identification
+========  ===========  =====================================================  ==============================
+
+Each revision has its own BSDL file, which differ only in the version bits of IDCODE_REGISTER. A file with the
+version field left open would also pass a boundary-scan tool's IDCODE test on the wrong revision, and the version is
+the only way to see from outside which identification a chip runs. A board test that must accept both revisions
+should load the file that matches the IDCODE it reads.
+
+With a device that takes every switch, release 1.1 identifies it in four more commands (about 0.3 ms more, most of it
+the CMD13 after HS_TIMING at 399 kHz) and then behaves exactly as release 1.0. A device that refuses a switch leaves
+release 1.1 in eMMC state 7, where release 1.0 went on in a mode that the device had not taken.
+
 Test
 ====
 
@@ -262,9 +286,9 @@ also changes its descriptor's length byte and the directory entry in ``usb_descr
 Hand-off views
 ==============
 
-``make views`` builds the views below into ``build/views`` after the sign-off run, from the routed, sealed and filled
-chip ``7_eco``, and reads each one back with a tool. The README's section Hand-off views lists where each comes from
-and what its check holds it to.
+``make views`` builds the views below into ``build/views/1.1`` after the sign-off run, from the routed, sealed and filled
+chip of release 1.1 (``8_eco``, or ``7_eco`` of release 1.0 with ``RELEASE=1.0``), and reads each one back with a
+tool. The README's section Hand-off views lists where each comes from and what its check holds it to.
 
 ==============================  ===========================================================================
 view                            contents
@@ -278,11 +302,11 @@ view                            contents
 ``kourou_udc_CORNER.spef``      the parasitics at each corner, from sign-off's own extraction
 ``constraints/``                the SDC of each mode (``func``, ``shift``, ``mbist``, ``tap``) with the files
                                 that they source as ``constraints/NAME.sdc``, to be read from
-                                ``build/views``
+                                ``build/views/1.1``
 pinout                          *kourou-udc pinout*, generated from the routed DEF by ``make pinout`` and
                                 checked by ``make pinout-check``
-BSDL                            ``doc/bsdl/kourou_udc.bsd``, written by hand and run against the routed
-                                netlist by ``make bsdl-check``
+BSDL                            ``doc/bsdl/kourou_udc_1_1.bsd`` (``kourou_udc.bsd`` for release 1.0), written
+                                by hand and run against the routed netlist by ``make bsdl-check``
 IR and current density          sign-off's ``ir`` folder, and ``make current-density`` on its currents
 ==============================  ===========================================================================
 
@@ -295,7 +319,7 @@ Some points matter when the views are used:
 * The 58 port nets run from the bond pad straight into the pad cell's pin, with no wire, so the SPEF has no entry
   for them and the timer reports their drivers as unannotated. Every other net is in the SPEF.
 * The netlist keeps the antenna diodes because the SPEF names their pins. The project's own gate-level runs use
-  ``7_eco.v``, the same netlist without the diodes.
+  ``8_eco.v`` (``7_eco.v`` for release 1.0), the same netlist without the diodes.
 * The fast model takes its SRAM delays at -55 C (see below).
 
 Figures that rest on SRAM models

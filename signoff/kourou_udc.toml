@@ -191,40 +191,40 @@ fails = "bench"
 [[fault]]
 name = "clock_trunk_no_rule"
 build = "sed -i '/u_pad_s01_core_clk p2c/s/ + NONDEFAULTRULE clock_trunk//' build/flow/7_eco.def"
-command = "make -o build/flow/7_eco.odb clock-check"
+command = "make RELEASE=1.0 -o build/flow/7_eco.odb clock-check"
 says = "CLOCK TRUNK FAIL"
 needs = ["build/flow/7_eco.odb", "build/flow/7_eco.def"]
 
 [[fault]]
 name = "signal_layers_pin"
 build = "sed -i '/^    - core_clk + NET core_clk /,/;$/s/FIXED ( [0-9-]* [0-9-]* )/FIXED ( 1300000 1300000 )/' build/flow/7_eco.def"
-command = "make -o build/flow/7_eco.odb signal-layers"
+command = "make RELEASE=1.0 -o build/flow/7_eco.odb signal-layers"
 says = "SIGNAL LAYERS FAIL"
 needs = ["build/flow/7_eco.def"]
 
 [[fault]]
 patch = "tests/faults/utilization_limit.patch"
-command = "make -o build/flow/7_eco.odb utilization-check"
+command = "make RELEASE=1.0 -o build/flow/7_eco.odb utilization-check"
 says = "above 50.0%"
 needs = ["build/flow/7_eco.odb"]
 
 [[fault]]
 name = "current_density_spike"
 build = "sed -i '2s/[^,]*$/0.5/' tests/current_sample/ir/VDD.current.csv"
-command = "make current-density SIGNOFF_OUT=tests/current_sample"
+command = "make RELEASE=1.0 current-density SIGNOFF_OUT=tests/current_sample"
 says = "CURRENT DENSITY FAIL"
 needs = ["build/flow/7_eco.def"]
 
 [[fault]]
 name = "scan_length_off_by_one"
 build = "awk '$1 == \"chain\" && $2 == 3 { $3 -= 1 } 1' build/flow/scan_chains.txt > chains.txt && mv chains.txt build/flow/scan_chains.txt"
-command = "make scan-check"
+command = "make RELEASE=1.0 scan-check"
 says = "SCAN FAIL"
 needs = ["build/flow/7_eco.v"]
 
 [[fault]]
 patch = "tests/faults/termselect_reset.patch"
-command = "make x-check"
+command = "make RELEASE=1.0 x-check"
 says = "X CHECK FAIL"
 needs = ["build/flow/7_eco.v"]
 
@@ -232,6 +232,6 @@ needs = ["build/flow/7_eco.v"]
 [[fault]]
 name = "netlist_bist_stuck_bit"
 build = '''sed -i "/u_buf.bank\[0\].u_mem.u_macro /,/);/s/A_BIST_DIN({[^,]*,/A_BIST_DIN({1'b0,/" build/flow/7_eco.v'''
-command = "make netlist-bench NETLIST_RUNS=mbist"
+command = "make RELEASE=1.0 netlist-bench NETLIST_RUNS=mbist"
 says = "errors in test mbist"
 needs = ["build/flow/7_eco.v"]

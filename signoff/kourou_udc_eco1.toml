@@ -174,65 +174,69 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a scan chain that changes clock tree passes a sg13g2_dllrq_1 lock-up latch, so shift hold holds across the trees"
 
-# Assertion checkers of the RTL
+# Assertion checkers of the RTL, planted in the patched copy of the sources
 [[fault]]
-patch = "tests/faults/status_latency.patch"
+name = "status_latency"
+build = "patch -d build/eco/src -p1 < tests/faults/status_latency.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/oldest_pick.patch"
+name = "oldest_pick"
+build = "patch -d build/eco/src -p1 < tests/faults/oldest_pick.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/emmc_capture.patch"
+name = "emmc_capture"
+build = "patch -d build/eco/src -p1 < tests/faults/emmc_capture.patch"
 fails = "bench"
 
 # Own checks on the routed chip, each on a bad input planted in the copy. The commands pass make -o for the routed
 # database, because its rule reaches back to this file and to the ECO, which must never run in a copy.
 [[fault]]
 name = "clock_trunk_no_rule"
-build = "sed -i '/u_pad_s01_core_clk p2c/s/ + NONDEFAULTRULE clock_trunk//' build/flow/7_eco.def"
-command = "make -o build/flow/7_eco.odb clock-check"
+build = "sed -i '/u_pad_s01_core_clk p2c/s/ + NONDEFAULTRULE clock_trunk//' build/eco/8_eco.def"
+command = "make RELEASE=1.1 -o build/eco/8_eco.odb clock-check"
 says = "CLOCK TRUNK FAIL"
-needs = ["build/flow/7_eco.odb", "build/flow/7_eco.def"]
+needs = ["build/eco/8_eco.odb", "build/eco/8_eco.def"]
 
 [[fault]]
 name = "signal_layers_pin"
-build = "sed -i '/^    - core_clk + NET core_clk /,/;$/s/FIXED ( [0-9-]* [0-9-]* )/FIXED ( 1300000 1300000 )/' build/flow/7_eco.def"
-command = "make -o build/flow/7_eco.odb signal-layers"
+build = "sed -i '/^    - core_clk + NET core_clk /,/;$/s/FIXED ( [0-9-]* [0-9-]* )/FIXED ( 1300000 1300000 )/' build/eco/8_eco.def"
+command = "make RELEASE=1.1 -o build/eco/8_eco.odb signal-layers"
 says = "SIGNAL LAYERS FAIL"
-needs = ["build/flow/7_eco.def"]
+needs = ["build/eco/8_eco.def"]
 
 [[fault]]
 patch = "tests/faults/utilization_limit.patch"
-command = "make -o build/flow/7_eco.odb utilization-check"
+command = "make RELEASE=1.1 -o build/eco/8_eco.odb utilization-check"
 says = "above 50.0%"
-needs = ["build/flow/7_eco.odb"]
+needs = ["build/eco/8_eco.odb"]
 
 [[fault]]
 name = "current_density_spike"
 build = "sed -i '2s/[^,]*$/0.5/' tests/current_sample/ir/VDD.current.csv"
-command = "make current-density SIGNOFF_OUT=tests/current_sample"
+command = "make RELEASE=1.1 current-density SIGNOFF_OUT=tests/current_sample"
 says = "CURRENT DENSITY FAIL"
-needs = ["build/flow/7_eco.def"]
+needs = ["build/eco/8_eco.def"]
 
 [[fault]]
 name = "scan_length_off_by_one"
 build = "awk '$1 == \"chain\" && $2 == 3 { $3 -= 1 } 1' build/flow/scan_chains.txt > chains.txt && mv chains.txt build/flow/scan_chains.txt"
-command = "make scan-check"
+command = "make RELEASE=1.1 -o build/eco/src/applied scan-check"
 says = "SCAN FAIL"
-needs = ["build/flow/7_eco.v"]
+needs = ["build/eco/8_eco.v"]
 
 [[fault]]
-patch = "tests/faults/termselect_reset.patch"
-command = "make x-check"
+name = "termselect_reset"
+build = "patch -d build/eco/src -p1 < tests/faults/termselect_reset.patch"
+command = "make RELEASE=1.1 -o build/eco/src/applied x-check"
 says = "X CHECK FAIL"
-needs = ["build/flow/7_eco.v"]
+needs = ["build/eco/8_eco.v"]
 
 # The memory BIST run alone, the shorter of the two netlist runs
 [[fault]]
 name = "netlist_bist_stuck_bit"
-build = '''sed -i "/u_buf.bank\[0\].u_mem.u_macro /,/);/s/A_BIST_DIN({[^,]*,/A_BIST_DIN({1'b0,/" build/flow/7_eco.v'''
-command = "make netlist-bench NETLIST_RUNS=mbist"
+build = '''sed -i "/u_buf.bank\[0\].u_mem.u_macro /,/);/s/A_BIST_DIN({[^,]*,/A_BIST_DIN({1'b0,/" build/eco/8_eco.v'''
+command = "make RELEASE=1.1 -o build/eco/src/applied netlist-bench NETLIST_RUNS=mbist"
 says = "errors in test mbist"
-needs = ["build/flow/7_eco.v"]
+needs = ["build/eco/8_eco.v"]
