@@ -190,6 +190,11 @@ name = "emmc_capture"
 build = "patch -d build/eco/src -p1 < tests/faults/emmc_capture.patch"
 fails = "bench"
 
+# A host that ignores SWITCH_ERROR in the status read after a switch
+[[fault]]
+patch = "tests/faults/eco1_ignore_switch_error.patch"
+fails = "bench"
+
 # Own checks on the routed chip, each on a bad input planted in the copy. The commands pass make -o for the routed
 # database, because its rule reaches back to this file and to the ECO, which must never run in a copy.
 [[fault]]
