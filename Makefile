@@ -397,3 +397,48 @@ versions:
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# Functional ECO, release 1.1
+#
+# The released routed chip, build/flow/7_eco, takes the patched RTL's changed logic as new cells placed and routed
+# around the locked old ones. Its stages read and write $(ECO_DIR).
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+# Patched sources, provisional: a copy of the patched tree until eco/*.patch is applied here
+ECO_PATCHED_RTL ?= /work/eco_src/b/rtl
+$(ECO_SRC)/applied:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -a tb $(ECO_SRC)/tb
+	cp -a $(ECO_PATCHED_RTL) $(ECO_SRC)/rtl
+	touch $@
+
+# Synthesis of the patched RTL with the release's script and constraints
+.PHONY: eco-synth
+eco-synth: $(ECO_DIR)/1_synth.v
+$(ECO_DIR)/1_synth.v: $(ECO_SRC)/applied $(CONSTRAINTS) tools/synth.tcl
+	mkdir -p $(ECO_DIR)/reports
+	rm -rf $(ECO_DIR)/synth_stages
+	$(SYNTH) $@ $(ECO_DIR)/synth_stages $(ECO_DIR)/reports constraints/func.sdc $(ECO_RTL_FILES) 2>&1 | tee $(ECO_DIR)/1_synth.log
+
+# Compare points whose logic differs between the release's synthesis and the patched one
+eco-points: $(ECO_DIR)/points/points.txt
+$(ECO_DIR)/points/points.txt: $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v tools/eco_points.sh scripts/core_netlist.py
+	tools/eco_points.sh $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_DIR)/points $(ECO_SRC)/rtl 2>&1 \
+	  | tee $(ECO_DIR)/points.log
+
+# Edit list: the changed points' cones from the patched synthesis, bounded by the layout's registers, macros and pads
+ECO_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(IO_LEF) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+$(ECO_DIR)/8_1_patch.edits: $(ECO_DIR)/points/points.txt $(ECO_DIR)/1_synth.v $(LAYOUT).v scripts/eco_cones.py
+	python3 scripts/eco_cones.py $(ECO_DIR)/points/points.txt $(ECO_DIR)/1_synth.v $(LAYOUT).v $@ \
+	  $(addprefix --lef ,$(ECO_LEFS)) --pad-ring $(ECO_SRC)/rtl/pad_ring.sv 2>&1 | tee $(ECO_DIR)/8_1_patch_edits.log
+
+# New cells and nets in the released database, the old cones swept
+.PHONY: eco-patch
+eco-patch: $(ECO_DIR)/8_1_patch.odb
+$(ECO_DIR)/8_1_patch.odb: $(LAYOUT).odb $(ECO_DIR)/8_1_patch.edits flow/patch.tcl $(FLOW_SCRIPTS)
+	ECO_DIR=$(ECO_DIR) $(PNR) flow/patch.tcl 2>&1 | tee $(ECO_DIR)/8_1_patch.log
