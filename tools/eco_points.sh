@@ -60,9 +60,15 @@ report = json.load(open(sys.argv[1]))
 diagnosis = report.get("diagnosis") or {}
 if report["exit_code"] == 1 and (diagnosis.get("undecided") or diagnosis.get("open") or diagnosis.get("unmatched")):
     sys.exit("points left undecided: " + json.dumps({k: diagnosis.get(k) for k in ("undecided", "open", "unmatched")}))
+comparison = report.get("comparison") or {}
+if comparison.get("differences_truncated"):
+    sys.exit("the list of differences is cut short")
+differences = comparison.get("differences", []) if report["exit_code"] == 1 else []
+if len(differences) != comparison.get("differences_found", 0):
+    sys.exit(f"{len(differences)} differences listed of {comparison.get('differences_found')}")
 points = set()
-for failing in diagnosis.get("failing", []) if report["exit_code"] == 1 else []:
-    name = failing["candidate"]
+for difference in differences:
+    name = difference["candidate"]
     if name.endswith(":data"):
         points.add("register u_core." + re.sub(r"\$reg$", "", name[:-len(":data")]))
     elif ":" in name:
