@@ -442,3 +442,66 @@ $(ECO_DIR)/8_1_patch.edits: $(ECO_DIR)/points/points.txt $(ECO_DIR)/1_synth.v $(
 eco-patch: $(ECO_DIR)/8_1_patch.odb
 $(ECO_DIR)/8_1_patch.odb: $(LAYOUT).odb $(ECO_DIR)/8_1_patch.edits flow/patch.tcl $(FLOW_SCRIPTS)
 	ECO_DIR=$(ECO_DIR) $(PNR) flow/patch.tcl 2>&1 | tee $(ECO_DIR)/8_1_patch.log
+
+# The new cells placed with every old cell locked, fill cells out until the last stage
+.PHONY: eco-place
+eco-place: $(ECO_DIR)/8_2_place.odb
+$(ECO_DIR)/8_2_place.odb: $(ECO_DIR)/8_1_patch.odb flow/patch_place.tcl flow/patch_lock.tcl $(FLOW_SCRIPTS)
+	ECO_DIR=$(ECO_DIR) $(PNR) flow/patch_place.tcl 2>&1 | tee $(ECO_DIR)/8_2_place.log
+
+# The router over the nets whose pins changed, with antenna repair
+.PHONY: eco-route
+eco-route: $(ECO_DIR)/8_3_route.odb
+$(ECO_DIR)/8_3_route.odb: $(ECO_DIR)/8_2_place.odb flow/patch_route.tcl flow/patch_lock.tcl $(FLOW_SCRIPTS)
+	mkdir -p $(ECO_DIR)/reports
+	ECO_DIR=$(ECO_DIR) $(PNR) flow/patch_route.tcl 2>&1 | tee $(ECO_DIR)/8_3_route.log
+
+# Sign-off's configuration with the ECO's files, a scratch copy that sign-off's extraction and timing read
+ECO_SIGNOFF := $(ECO_DIR)/kourou_udc.toml
+$(ECO_SIGNOFF): signoff/kourou_udc.toml
+	sed -e 's#^\(synth\|def\|gds\) = "build/flow/#\1 = "$(ECO_DIR)/#' -e 's|^layout = "7_eco"|layout = "8_eco"|' $< > $@
+
+# Sign-off's own extraction of the routed patch, which the timing repair reads
+ECO_PATCH_SPEF := $(ECO_DIR)/patch_signoff/parasitics/slow_1p08V_125C.spef
+$(ECO_PATCH_SPEF): $(ECO_DIR)/8_3_route.odb $(ECO_SIGNOFF)
+	signoff run $(ECO_SIGNOFF) --only parasitics -D layout=8_3_route --out $(ECO_DIR)/patch_signoff
+
+# Setup and hold repair on sign-off's parasitics of the routed patch, the router again over the changed nets
+.PHONY: eco-repair
+eco-repair: $(ECO_DIR)/8_4_repair.odb
+$(ECO_DIR)/8_4_repair.odb: $(ECO_DIR)/8_3_route.odb $(ECO_PATCH_SPEF) flow/patch_repair.tcl flow/patch_lock.tcl flow/scenes.tcl \
+  $(FLOW_SCRIPTS) $(CONSTRAINTS)
+	ECO_DIR=$(ECO_DIR) $(PNR) flow/patch_repair.tcl 2>&1 | tee $(ECO_DIR)/8_4_repair.log
+
+# Fill cells and the final views of release 1.1
+ECO_LAYOUT := $(ECO_DIR)/8_eco
+.PHONY: eco-final
+eco-final: $(ECO_LAYOUT).odb
+$(ECO_LAYOUT).odb: $(ECO_DIR)/8_4_repair.odb flow/patch_final.tcl flow/scenes.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
+	ECO_DIR=$(ECO_DIR) $(PNR) flow/patch_final.tcl 2>&1 | tee $(ECO_LAYOUT).log
+
+# GDS of release 1.1 as the release makes it, with the same seal ring
+.PHONY: eco-gds
+eco-gds: $(ECO_LAYOUT).gds
+$(ECO_LAYOUT).gds: $(ECO_LAYOUT).odb $(FLOW_DIR)/sealring.gds scripts/gds.py scripts/fill.py
+	python3 scripts/gds.py $(ECO_LAYOUT).def $(FLOW_DIR)/sealring.gds $(ECO_LAYOUT)_merged.gds 2>&1 | tee $(ECO_LAYOUT)_gds.log
+	python3 scripts/fill.py $(ECO_LAYOUT)_merged.gds $@ 2>&1 | tee -a $(ECO_LAYOUT)_gds.log
+
+# The final netlist against the patched RTL
+.PHONY: eco-equiv
+eco-equiv: $(ECO_LAYOUT).odb
+	$(EQUIV) $(ECO_LAYOUT).v $(ECO_DIR)/equiv $(ECO_RTL_FILES)
+
+# Cells and nets that the ECO changed, counted from the DEF of each database
+.PHONY: eco-counts
+eco-counts: $(ECO_LAYOUT).odb scripts/eco_counts.py
+	mkdir -p $(ECO_DIR)/counts
+	python3 scripts/eco_counts.py $(LAYOUT).def $(ECO_LAYOUT).def --lists $(ECO_DIR)/counts 2>&1 | tee $(ECO_DIR)/counts.log
+
+# Sign-off's slack and electrical checks on release 1.1
+.PHONY: eco-timing
+eco-timing: $(ECO_LAYOUT).odb $(ECO_SIGNOFF)
+	signoff run $(ECO_SIGNOFF) --only slack,electrical --out $(ECO_DIR)/signoff_timing
+
+.PHONY: functional-eco
+functional-eco: $(ECO_LAYOUT).gds eco-equiv eco-counts
