@@ -65,28 +65,6 @@ foreach connection $connections {
   $iterm connect [edit_net [lrange $connection 2 end]]
 }
 
-# The SRAMs' abstracts carry no antenna values, so a new gate that an SRAM drives gets a diode beside its pin, as
-# the release's global route gave every such gate
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-foreach cell $cells {
-  set inst [find_inst [lindex $cell 0]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal]} {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock]} {
-        set name "diode_[lindex $cell 0]_[[$iterm getMTerm] getName]"
-        [[odb::dbInst_create $block $diode_master $name] findITerm A] connect $net
-        lappend cells [list $name sg13g2_antennanp]
-        incr diodes
-      }
-    }
-  }
-}
-
 # Changed points onto the new cones; a scan flop keeps its scan data and enable
 set old_nets {}
 foreach point $points {
@@ -103,7 +81,7 @@ foreach point $points {
   }
   $iterm connect $net
 }
-puts "patch: [llength $cells] cells with $diodes diodes, [llength $new_nets] new nets, [llength $points] points reconnected"
+puts "patch: [llength $cells] cells, [llength $new_nets] new nets, [llength $points] points reconnected"
 
 # Dead logic from the disconnected nets back: a gate goes once none of its outputs has a load, and diodes alone
 # count as none. Registers, clock gates, the clock tree, scan, pads, macros, taps and fill are never taken.

@@ -79,6 +79,34 @@ foreach inst $new_cells {
 # Legal sites for the new cells alone
 lassign [place_new_cells $before] resized moved
 
+# The SRAMs' abstracts carry no antenna values, so a new gate that an SRAM drives gets a diode beside its pin, as
+# the release's global route gave every such gate
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set before [placed_cells]
+set diodes 0
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock]} {
+        set diode [odb::dbInst_create $block $diode_master "[$inst getName]_diode_[[$iterm getMTerm] getName]"]
+        [$diode findITerm A] connect $net
+        set box [$iterm getBBox]
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $diode setPlacementStatus PLACED
+        incr diodes
+      }
+    }
+  }
+}
+if {$diodes > 0} {
+  lassign [place_new_cells $before] resized moved_by_diodes
+  set moved [concat $moved $moved_by_diodes]
+}
+
 # The cones hang on register outputs that the release had buffered to the fanout limit of 8. Where a net now passes
 # it, its new loads go behind one buffer of their own at their mean place.
 set file [open $eco_dir/8_1_patch.nets]
@@ -131,7 +159,8 @@ foreach name $nets {
 }
 lassign [place_new_cells $before] resized moved_again
 set moved [lsort -unique [concat $moved $moved_again]]
-puts "place: [llength $new_cells] new cells placed, $buffers fanout buffers, [llength $moved] old cells moved"
+puts "place: [llength $new_cells] new cells placed, $diodes diodes at SRAM outputs, $buffers fanout buffers,\
+  [llength $moved] old cells moved"
 check_placement -verbose
 global_connect
 

@@ -47,11 +47,22 @@ set_global_routing_layer_adjustment Metal5 0.1
 # path (u_task.u_dout, untouched) 1.2 ps later at sign-off than in the release, so setup aims 0.08 ns past zero.
 # Hold repair mends only ends under the margin: padding ends that met it put nine delay buffers on the boundary
 # register's paths and took 0.15 ns from shift-mode setup.
+# Registers keep their cells, so that the clock tree's loads stay as built.
 set pins_before [net_pins]
 set before [placed_cells]
+set registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend registers $inst
+  }
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.08 -skip_gate_cloning -skip_cell_moves
 repair_timing -hold -hold_margin 0.03 -hold_missed_only -skip_cell_moves
+foreach inst $registers {
+  $inst setDoNotTouch 0
+}
 lassign [place_new_cells $before] resized moved
 global_connect
 
