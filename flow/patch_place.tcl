@@ -9,7 +9,7 @@ read_db $eco_dir/8_1_patch.odb
 source flow/patch_lock.tcl
 set block [ord::get_db_block]
 
-# Fill cells out; the final stage puts back those that still fit
+# Fill cells out until the final stage fills the rows again
 remove_fillers
 
 set new_cells {}
@@ -48,7 +48,7 @@ set where [dict create]
 foreach inst $old_cells {
   dict set where $inst [centre $inst]
 }
-foreach round {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20} {
+for {set round 0} {$round < 20} {incr round} {
   foreach inst $new_cells {
     set x 0
     set y 0

@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Edit list of a functional ECO: the fan-in cones of the changed compare points, taken from the new synthesized
-netlist, as new cells for the routed database, with their boundary on the database's own register, macro and pad
-pins."""
+"""Edit list of a functional ECO: the changed points' fan-in cones from the new netlist, bounded by the layout's pins."""
 import argparse
 import collections
 import re
@@ -20,7 +18,6 @@ args = parser.parse_args()
 SEQUENTIAL = re.compile(r"sg13g2_(s?df\w*|dl[hl]\w*|s?lgcp\w*)$")
 MACRO = re.compile(r"RM_IHPSG13_\w+$")
 PAD = re.compile(r"sg13g2_(IOPad\w*|Corner|Filler\w*)$|bondpad_\w+$")
-TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 
 # Pin directions
 outputs = collections.defaultdict(set)
