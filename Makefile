@@ -400,20 +400,11 @@ clean:
 
 # Functional ECO, release 1.1
 #
-# The released routed chip, build/flow/7_eco, takes the patched RTL's changed logic as new cells placed and routed
-# around the locked old ones. Its stages read and write $(ECO_DIR).
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-
-# Patched sources, provisional: a copy of the patched tree until eco/*.patch is applied here
-ECO_PATCHED_RTL ?= /work/eco_src/b/rtl
-$(ECO_SRC)/applied:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -a tb $(ECO_SRC)/tb
-	cp -a $(ECO_PATCHED_RTL) $(ECO_SRC)/rtl
-	touch $@
+# Release 1.0's routed chip takes the patched RTL's changed logic as new cells, placed and routed among the locked
+# old ones. The stages read the patched sources of $(ECO_SRC) and write $(ECO_DIR).
+ECO_START := $(FLOW_DIR)/7_eco
+ECO_LAYOUT := $(ECO_DIR)/8_eco
+ECO_SIGNOFF := signoff/kourou_udc_eco1.toml
 
 # Synthesis of the patched RTL with the release's script and constraints
 .PHONY: eco-synth
@@ -424,6 +415,7 @@ $(ECO_DIR)/1_synth.v: $(ECO_SRC)/applied $(CONSTRAINTS) tools/synth.tcl
 	$(SYNTH) $@ $(ECO_DIR)/synth_stages $(ECO_DIR)/reports constraints/func.sdc $(ECO_RTL_FILES) 2>&1 | tee $(ECO_DIR)/1_synth.log
 
 # Compare points whose logic differs between the release's synthesis and the patched one
+.PHONY: eco-points
 eco-points: $(ECO_DIR)/points/points.txt
 $(ECO_DIR)/points/points.txt: $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v tools/eco_points.sh scripts/core_netlist.py
 	tools/eco_points.sh $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_DIR)/points $(ECO_SRC)/rtl 2>&1 \
@@ -433,17 +425,17 @@ $(ECO_DIR)/points/points.txt: $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v tools/e
 ECO_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(IO_LEF) \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
-$(ECO_DIR)/8_1_patch.edits: $(ECO_DIR)/points/points.txt $(ECO_DIR)/1_synth.v $(LAYOUT).v scripts/eco_cones.py
-	python3 scripts/eco_cones.py $(ECO_DIR)/points/points.txt $(ECO_DIR)/1_synth.v $(LAYOUT).v $@ \
+$(ECO_DIR)/8_1_patch.edits: $(ECO_DIR)/points/points.txt $(ECO_DIR)/1_synth.v $(ECO_START).v scripts/eco_cones.py
+	python3 scripts/eco_cones.py $(ECO_DIR)/points/points.txt $(ECO_DIR)/1_synth.v $(ECO_START).v $@ \
 	  $(addprefix --lef ,$(ECO_LEFS)) --pad-ring $(ECO_SRC)/rtl/pad_ring.sv 2>&1 | tee $(ECO_DIR)/8_1_patch_edits.log
 
 # New cells and nets in the released database, the old cones swept
 .PHONY: eco-patch
 eco-patch: $(ECO_DIR)/8_1_patch.odb
-$(ECO_DIR)/8_1_patch.odb: $(LAYOUT).odb $(ECO_DIR)/8_1_patch.edits flow/patch.tcl $(FLOW_SCRIPTS)
+$(ECO_DIR)/8_1_patch.odb: $(ECO_START).odb $(ECO_DIR)/8_1_patch.edits flow/patch.tcl $(FLOW_SCRIPTS)
 	ECO_DIR=$(ECO_DIR) $(PNR) flow/patch.tcl 2>&1 | tee $(ECO_DIR)/8_1_patch.log
 
-# The new cells placed with every old cell locked, fill cells out until the last stage
+# The new cells placed with every old cell locked, and buffers where a register output passes the fanout limit
 .PHONY: eco-place
 eco-place: $(ECO_DIR)/8_2_place.odb
 $(ECO_DIR)/8_2_place.odb: $(ECO_DIR)/8_1_patch.odb flow/patch_place.tcl flow/patch_lock.tcl $(FLOW_SCRIPTS)
@@ -455,11 +447,6 @@ eco-route: $(ECO_DIR)/8_3_route.odb
 $(ECO_DIR)/8_3_route.odb: $(ECO_DIR)/8_2_place.odb flow/patch_route.tcl flow/patch_lock.tcl $(FLOW_SCRIPTS)
 	mkdir -p $(ECO_DIR)/reports
 	ECO_DIR=$(ECO_DIR) $(PNR) flow/patch_route.tcl 2>&1 | tee $(ECO_DIR)/8_3_route.log
-
-# Sign-off's configuration with the ECO's files, a scratch copy that sign-off's extraction and timing read
-ECO_SIGNOFF := $(ECO_DIR)/kourou_udc.toml
-$(ECO_SIGNOFF): signoff/kourou_udc.toml
-	sed -e 's#^\(synth\|def\|gds\) = "build/flow/#\1 = "$(ECO_DIR)/#' -e 's|^layout = "7_eco"|layout = "8_eco"|' $< > $@
 
 # Sign-off's own extraction of the routed patch, which the timing repair reads
 ECO_PATCH_SPEF := $(ECO_DIR)/patch_signoff/parasitics/slow_1p08V_125C.spef
@@ -473,34 +460,27 @@ $(ECO_DIR)/8_4_repair.odb: $(ECO_DIR)/8_3_route.odb $(ECO_PATCH_SPEF) flow/patch
   $(FLOW_SCRIPTS) $(CONSTRAINTS)
 	ECO_DIR=$(ECO_DIR) $(PNR) flow/patch_repair.tcl 2>&1 | tee $(ECO_DIR)/8_4_repair.log
 
-# Fill cells and the final views of release 1.1
-ECO_LAYOUT := $(ECO_DIR)/8_eco
-.PHONY: eco-final
+# Fill cells and the final views of release 1.1; its GDS is made as release 1.0's, by the rule above
+.PHONY: eco-final eco-gds
 eco-final: $(ECO_LAYOUT).odb
 $(ECO_LAYOUT).odb: $(ECO_DIR)/8_4_repair.odb flow/patch_final.tcl flow/scenes.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
 	ECO_DIR=$(ECO_DIR) $(PNR) flow/patch_final.tcl 2>&1 | tee $(ECO_LAYOUT).log
-
-# GDS of release 1.1 as the release makes it, with the same seal ring
-.PHONY: eco-gds
 eco-gds: $(ECO_LAYOUT).gds
-$(ECO_LAYOUT).gds: $(ECO_LAYOUT).odb $(FLOW_DIR)/sealring.gds scripts/gds.py scripts/fill.py
-	python3 scripts/gds.py $(ECO_LAYOUT).def $(FLOW_DIR)/sealring.gds $(ECO_LAYOUT)_merged.gds 2>&1 | tee $(ECO_LAYOUT)_gds.log
-	python3 scripts/fill.py $(ECO_LAYOUT)_merged.gds $@ 2>&1 | tee -a $(ECO_LAYOUT)_gds.log
 
 # The final netlist against the patched RTL
 .PHONY: eco-equiv
-eco-equiv: $(ECO_LAYOUT).odb
+eco-equiv: $(ECO_LAYOUT).odb $(ECO_SRC)/applied
 	$(EQUIV) $(ECO_LAYOUT).v $(ECO_DIR)/equiv $(ECO_RTL_FILES)
 
 # Cells and nets that the ECO changed, counted from the DEF of each database
 .PHONY: eco-counts
 eco-counts: $(ECO_LAYOUT).odb scripts/eco_counts.py
 	mkdir -p $(ECO_DIR)/counts
-	python3 scripts/eco_counts.py $(LAYOUT).def $(ECO_LAYOUT).def --lists $(ECO_DIR)/counts 2>&1 | tee $(ECO_DIR)/counts.log
+	python3 scripts/eco_counts.py $(ECO_START).def $(ECO_LAYOUT).def --lists $(ECO_DIR)/counts 2>&1 | tee $(ECO_DIR)/counts.log
 
 # Sign-off's slack and electrical checks on release 1.1
 .PHONY: eco-timing
-eco-timing: $(ECO_LAYOUT).odb $(ECO_SIGNOFF)
+eco-timing: $(ECO_LAYOUT).odb
 	signoff run $(ECO_SIGNOFF) --only slack,electrical --out $(ECO_DIR)/signoff_timing
 
 .PHONY: functional-eco
