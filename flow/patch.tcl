@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 set cells {}
 set connections {}
 set points {}
+set renames {}
 set file [open $eco_dir/8_1_patch.edits]
 while {[gets $file line] >= 0} {
   set words [split [string trim $line] " "]
@@ -19,6 +20,7 @@ while {[gets $file line] >= 0} {
     cell { lappend cells [lrange $words 1 end] }
     connect { lappend connections [lrange $words 1 end] }
     point { lappend points [lrange $words 1 end] }
+    rename - rename_net { lappend renames $words }
   }
 }
 close $file
@@ -174,6 +176,20 @@ while {[llength $pending] > 0} {
   odb::dbNet_destroy $net
 }
 puts "sweep: [llength $removed] cells removed"
+
+# Names of the new netlist for a register whose kind changed, and for its output net. The database keeps the
+# brackets of a name escaped, and the extraction loses the pins of an instance whose brackets are not.
+foreach words $renames {
+  if {[lindex $words 0] eq "rename"} {
+    [find_inst [lindex $words 1]] rename [string map {[ \\[ ] \\]} [lindex $words 2]]
+  } else {
+    set net [[[find_inst [lindex $words 1]] findITerm [lindex $words 2]] getNet]
+    dict unset touched [$net getName]
+    $net rename [lindex $words 3]
+    dict set touched [$net getName] 1
+  }
+  puts "renamed: [join [lrange $words 1 end] " "]"
+}
 
 global_connect
 

@@ -171,6 +171,14 @@ with open(args.edits, "w") as file:
             file.write(f"connect {plain_name(name)} {pin} {net_ref(net)}\n")
     for instance, pin, layout_name, layout_pin in points:
         file.write(f"point {layout_name} {layout_pin} {net_ref(new[instance][1][pin])}\n")
+    # A register whose kind changed takes the new name, and its output net loses a name that the new netlist gives
+    # to no net, such as that of a register now holding its complement
+    for old_name, new_name in sorted(renamed.values()):
+        file.write(f"rename {old_name} {new_name}\n")
+        old_q = layout[old_name][1].get("Q")
+        new_q = new[new_name][1].get("Q")
+        if old_q and new_q and old_q != new_q and not any(old_q in pins.values() for _, pins in new.values()):
+            file.write(f"rename_net {new_name} Q {plain_name(new_q, 'net_')}\n")
 
 print(f"{len(points)} changed points, {len(cone)} cells in their cones, {len(boundary)} boundary nets")
 print("cells: " + ", ".join(f"{cell} {count}" for cell, count in counts.most_common()))
