@@ -1,4 +1,4 @@
-include = "signoff/kourou_udc.limits.toml"
+include = ["signoff/kourou_udc.limits.toml", "signoff/kourou_udc_eco1.frozen.toml"]
 design = "designs/kourou_udc_eco1.json"
 
 # The gate-level runs take up to about 40 minutes each at 8 us of chip time a second
@@ -245,3 +245,32 @@ build = '''sed -i "/u_buf.bank\[0\].u_mem.u_macro /,/);/s/A_BIST_DIN({[^,]*,/A_B
 command = "make RELEASE=1.1 -o build/eco/src/applied netlist-bench NETLIST_RUNS=mbist"
 says = "errors in test mbist"
 needs = ["build/eco/8_eco.v"]
+
+# Release 1.0's routed chip, from which the functional ECO starts. Its exceptions, in the generated file included
+# above, are the cells of the old cones that the ECO sweeps and the IDCODE version register, which changes its name
+# with its reset value.
+[frozen]
+start = "build/flow/7_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "a functional ECO changes the netlist, the logic of 75 registers and every layer's wiring, so only the ports, pins, outline, the clock tree and the place of every remaining cell are held"
+
+# The ECO's own targets
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "cells_removed"
+max = 600
+
+[[goal]]
+figure = "cells_resized"
+max = 20
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
