@@ -225,8 +225,9 @@ signal-layers: $(LAYOUT).odb scripts/signal_layers.py
 # Pinout of the routed layout, checked against the pad table, the pad ring, the BSDL's pin map and the scan chains
 IO_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef
 PINOUT_INPUTS := $(LAYOUT).def flow/pads.tcl rtl/pad_ring.sv $(BSDL) $(SCAN_CHAINS) scripts/pinout.py scripts/bsdl.py
+# Both releases have one pinout, and the document names release 1.1's layout as its source
 PINOUT = python3 scripts/pinout.py $(LAYOUT).def --lef $(IO_LEF) --lef $(BOND_LEF) --pad-table flow/pads.tcl \
-  --pad-ring rtl/pad_ring.sv --bsdl $(BSDL) --chains $(SCAN_CHAINS)
+  --pad-ring rtl/pad_ring.sv --bsdl $(BSDL) --chains $(SCAN_CHAINS) --source 8_eco.def
 .PHONY: pinout pinout-check
 pinout: $(PINOUT_INPUTS)
 	$(PINOUT) --write doc/pinout.rst

@@ -395,7 +395,7 @@ def render(args, layout, pads, counts):
     units = layout["units"]
     die_width = (layout["die"][2] - layout["die"][0]) / units
     die_height = (layout["die"][3] - layout["die"][1]) / units
-    source = os.path.basename(args.def_file)
+    source = args.source or os.path.basename(args.def_file)
     lines = [
         "Pinout",
         "======",
@@ -473,6 +473,7 @@ def main():
     parser.add_argument("--pad-ring", required=True)
     parser.add_argument("--bsdl", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--source", help="layout named as the document's source, when another release's gives it too")
     mode = parser.add_mutually_exclusive_group(required=True)
     mode.add_argument("--write", metavar="RST", help="write the pinout here")
     mode.add_argument("--check", metavar="RST", help="fail unless this file is what the layout gives")
