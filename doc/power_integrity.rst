@@ -189,11 +189,21 @@ moved the workload window 250 us earlier (3,034,730 to 4,034,730 ns). Sign-off's
 (1.557 mV at the workload's power) and 0.139% on VSS, and 34.7% of the current limit at worst, on the same Metal1
 rail. No segment or via is over its limit. The tables above remain those of run ``power_integrity``.
 
+Release 1.1
+-----------
+
+The whole run ``closure_1_1`` ran it on release 1.1's layout, whose workload window starts 250 us later again
+(3,284,731 to 4,284,731 ns) because of the status read after HS_TIMING at 399 kHz. Sign-off's power over it was
+39.5 mW, the busiest bank SRAM drew 0.070 mW and the busiest context SRAM 0.006 mW, both under their ``macro_mw``
+settings, and IR drop at 1.25 times was 0.180% on VDD (1.556 mV at the workload's power) and 0.139% on VSS, with
+34.7% of the current limit at worst on the same Metal1 rail and no segment or via over its limit.
+
 Rebuilding the figures
 ----------------------
 
 ``make power-integrity`` rebuilds every figure of run ``power_integrity`` from the committed scripts, the routed DEF
-and sign-off's output (``$(SIGNOFF_OUT)``, by default ``build/signoff/kourou_udc``), so it runs after the sign-off
+and sign-off's output (``$(SIGNOFF_OUT)``, by default ``build/signoff/kourou_udc_eco1``, or ``build/signoff/kourou_udc`` with
+``RELEASE=1.0``), so it runs after the sign-off
 command, and ``make signoff`` calls it. It fails when sign-off's power does not cover exactly the workload window,
 when an SRAM's ``A_MEN`` duty differs from the sum of its ``A_WEN`` and ``A_REN`` duties, when a ``macro_mw`` setting
 falls below its count, when an SRAM's BIST port is enabled in the workload, when a rail's drop at 1.25 times exceeds

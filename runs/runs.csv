@@ -23,3 +23,6 @@ kit_fill,fill_drc.rst,fill,,,,,density fails,,routed_eco layout; the kit's KLayo
 drc_fill3,fill_drc.rst,sign-off (drc),,,,,0,,routed_eco layout with the fill of be6e6aa; main; extra and density rules clean; only the stale pending row failed; Metal2 worst window 26.14% and Metal3 27.13% by the project's own window sums
 closure,signoff.rst,sign-off,0.072,0.000,0.041,,0,1821418,make signoff from a clean checkout at 04dd252 (RTL 0336659); SIGNOFF PASS 30 passed; DRC clean with extra rules and density; 7_eco identical to routed_eco; power 39.8 mW; IR 0.145% VDD; at 1.25x 0.180% VDD and 0.139% VSS; current density 34.7% of the 60% limit; every own check passes
 release_1.0,signoff.rst,sign-off (release),0.072,0.000,0.041,,0,1821418,signoff run --release on the closure build; SIGNOFF PASS 31 passed; extra DRC rules left out as for any release over 10;000 cells
+eco_1_1,eco_release_1_1.rst,functional ECO,0.109,0.000,0.041,,0,1004167,release 1.1 from release 1.0's 7_eco at 14f3d6d; 75 changed points; 488 cells added; 339 removed; 3 resized; 0 moved; 1177 nets rerouted; equivalent to the patched RTL; shift 1.1195 as in release 1.0
+closure_1_1,signoff.rst,sign-off,0.109,0.000,0.041,,0,1004167,make signoff from a clean checkout at 67762b0; release 1.0 rebuilt to its checksums; SIGNOFF PASS kourou_udc_eco1 31 passed; frozen 7 of 7; DRC clean with extra rules and density; power 39.5 mW; IR 0.145% VDD; at 1.25x 0.180% VDD and 0.139% VSS; current density 34.7%; every own check passes
+ci_1_1,signoff.rst,CI,,,,,,,.ci/run on a clean clone of 67762b0 with an empty HOME; passed in 22 minutes (1322 s) at a load of about 25; mutants 19 minutes; 29 of 30 and 19 of 20

@@ -18,3 +18,22 @@ kourou_udc,setup_slack_ns,0.071579
 kourou_udc,synth_cells,34269
 kourou_udc,timed_endpoints,105528
 kourou_udc,wire_length_um,4.25332e+06
+kourou_udc_eco1,bench_bulk_packets_per_microframe,30.5
+kourou_udc_eco1,bench_data_packets_per_microframe,7.75
+kourou_udc_eco1,bench_emmc_sectors_per_microframe,7.63
+kourou_udc_eco1,bench_workload_end_ns,4.28473e+06
+kourou_udc_eco1,bench_workload_start_ns,3.28473e+06
+kourou_udc_eco1,cell_area_um2,1.00417e+06
+kourou_udc_eco1,core_area_um2,3.52417e+06
+kourou_udc_eco1,die_area_um2,6.76e+06
+kourou_udc_eco1,excepted_endpoints,3598
+kourou_udc_eco1,exceptions,37
+kourou_udc_eco1,hold_slack_ns,0.041231
+kourou_udc_eco1,max_delays_ns,139.475
+kourou_udc_eco1,multicycles,3
+kourou_udc_eco1,period_ns,8.695
+kourou_udc_eco1,power_mw,39.4892
+kourou_udc_eco1,setup_slack_ns,0.108908
+kourou_udc_eco1,synth_cells,34332
+kourou_udc_eco1,timed_endpoints,105528
+kourou_udc_eco1,wire_length_um,4.26927e+06

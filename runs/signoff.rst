@@ -1,8 +1,65 @@
 Whole sign-off of the routed chip
 =================================
 
-Closure run
------------
+Release 1.1, run ``closure_1_1``
+--------------------------------
+
+Run ``closure_1_1`` is ``make signoff SIGNOFF_ARGS="--record -j 8"`` from a clean clone of ``67762b0`` with
+``build/`` empty, started at 12:41 and ended at 15:17 (156 minutes, 2.5 hours of it in the sign-off command, on a
+machine shared with other runs). It rebuilt release 1.0 from synthesis through its timing ECO, and ``make
+release-1.0-check`` found ``7_eco`` (database, DEF, netlist and constraints) equal to the checksums of release 1.0's
+signed-off build. It then made release 1.1 (``runs/eco_release_1_1.rst``), whose DEF and netlist came out byte for
+byte as in run ``eco_1_1``, ran the project's own checks on it, the sign-off command on
+``signoff/kourou_udc_eco1.toml``, and the current-density and power-integrity checks on its output. The last line::
+
+    SIGNOFF PASS kourou_udc_eco1: 31 passed; not applicable: rebuilt, levels, record
+
+Its figures went to ``runs/signoff.csv`` under ``kourou_udc_eco1``, which is why the record check was not
+applicable.
+
+==============  ==========================================================================================
+check           result
+==============  ==========================================================================================
+slack           84 of 84: setup +0.151 ns (slow, func and mbist), +0.109 ns (tap), +1.120 ns (shift,
+                1.1195 as in release 1.0), hold +0.041 ns (fast, every mode, as in release 1.0)
+frozen          7 of 7 against release 1.0's rebuilt ``7_eco``: ports, pins, pin order, outline, clock tree
+                and placement unchanged but for the 339 listed removals and the renamed register
+goals           cells added 488 (600 at most), removed 339 (600), resized 3 (20), moved 0 (0), nets rerouted
+                1,177 (1,500), bulk packets 30.50 per microframe (13 at least), die 6.76 mm2 (6.76 at most)
+drc             pass: main rules, the groups of extra rules and density; the 1,026 Pad.fR markers where the
+                kit's bond pad meets its own I/O cell, noted and not counted, as in release 1.0
+lvs             26 of 26
+equiv, rtl      pass: the final netlist against the patched synthesis and against the patched RTL
+ir              VDD 0.145% (1.57 mV) and VSS 0.112% at the workload's power, against 1.6%
+power           39.5 mW at the slow corner over the workload window, 0.77 mW of it in the SRAMs by their
+                counted accesses, 19.3 mW in the pads
+gatesim         24 of 24, the patched synthesis and the final netlist, three random starts and all ones
+mutants         29 of 30 caught, and 19 of 20 in control logic; survivors 23 and 95, as in CI at ``b61bf6d``
+coverage        95.7% of lines, 92.7% of branches
+faults          11 of 11: the three checker faults and a host that ignores SWITCH_ERROR, planted in the
+                patched sources, and a bad input to each of seven own checks on release 1.1's layout
+bench           17 of 17; the twelve runs took 264 s together
+others          lock, design, size, structure, crossings, placement, macros, grid, routing, antenna,
+                corners, parasitics, electrical, clocks, sdc, constrained, exceptions pass
+==============  ==========================================================================================
+
+The own checks in the same run all passed on release 1.1: core clock insertion 2.140 ns and skew 0.325 ns, four
+trunk nets at the rule's width, scan shift through eight chains of 1,136 and 1,137 flops, the X check on the patched
+RTL and the netlist, memory BIST (MBIST_STATUS 0001 after 144 us) and boundary scan on the final netlist, the BSDL run
+with ``doc/bsdl/kourou_udc_1_1.bsd`` (IDCODE 14B55FFDh), the pinout, utilization 51.68%, signal layers, current
+density on sign-off's currents (34.7% of the 60% limit at worst, on a Metal1 rail) and power integrity (IR at 1.25
+times 0.180% on VDD and 0.139% on VSS, no segment over its limit). These are release 1.0's figures to within a
+picosecond and a hundredth of a percent, because the ECO changed no clock-tree cell and moved no cell.
+
+The workload window starts 0.3 ms later than in release 1.0 (3.285 ms), because of the status read after HS_TIMING
+at 399 kHz, and its figures moved a little with it: 30.50 bulk packets per microframe (30.00 in release 1.0), 7.75
+data packets (7.62) and 7.63 eMMC sectors (8.00).
+
+The release run (``make release``, ``signoff run signoff/kourou_udc_eco1.toml --release --out build/release/1.1``)
+started on the same build when the whole run had ended, and had not ended when this record was written.
+
+Release 1.0, closure run
+------------------------
 
 Run ``closure`` is ``make signoff SIGNOFF_ARGS="--record -j 8"`` from a clean clone with ``build/`` empty. It
 rebuilt the chip from synthesis through the timing ECO, the GDS with seal ring and fill, and the project's own
