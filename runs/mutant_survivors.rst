@@ -182,3 +182,11 @@ Mutants 23 and 95 stay survivors. Neither changes anything that the specificatio
 no testbench case can catch them. They would leave the draw only if the sign-off command's proof of 23 or its
 set-aside analysis of 95 finished on this design. The case for 102 is timed, and the mutant should be planted again
 whenever the start of the ``uas`` run changes.
+
+Release 1.1
+-----------
+
+The patched RTL and testbench of release 1.1 gave the same draw's verdicts in the whole run ``closure_1_1`` and in CI
+at ``67762b0``: 29 of 30 caught and 19 of 20 in control logic, with 23 and 95 the only survivors. The draw holds two
+mutants of ``tap_ctrl`` and one of ``emmc_init``, all caught, the first two by the ``mbist`` run with its refused bus
+width and the third by the ``workload`` run.
