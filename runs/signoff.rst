@@ -49,7 +49,9 @@ RTL and the netlist, memory BIST (MBIST_STATUS 0001 after 144 us) and boundary s
 with ``doc/bsdl/kourou_udc_1_1.bsd`` (IDCODE 14B55FFDh), the pinout, utilization 51.68%, signal layers, current
 density on sign-off's currents (34.7% of the 60% limit at worst, on a Metal1 rail) and power integrity (IR at 1.25
 times 0.180% on VDD and 0.139% on VSS, no segment over its limit). These are release 1.0's figures to within a
-picosecond and a hundredth of a percent, because the ECO changed no clock-tree cell and moved no cell.
+picosecond and a hundredth of a percent, because the ECO changed no clock-tree cell and moved no cell. ``make views``
+then built every hand-off view of release 1.1 into ``build/views/1.1`` and read each one back (GDS, LEF, and the
+Liberty and SPEF of each corner).
 
 The workload window starts 0.3 ms later than in release 1.0 (3.285 ms), because of the status read after HS_TIMING
 at 399 kHz, and its figures moved a little with it: 30.50 bulk packets per microframe (30.00 in release 1.0), 7.75
