@@ -184,7 +184,7 @@ version field left open would also pass a boundary-scan tool's IDCODE test on th
 the only way to see from outside which identification a chip runs. A board test that must accept both revisions
 should load the file that matches the IDCODE it reads.
 
-With a device that takes every switch, release 1.1 identifies it in four more commands (about 0.3 ms more, most of it
+With a device that takes every switch, release 1.1 identifies it in four more commands (250 us more, nearly all of it
 the CMD13 after HS_TIMING at 399 kHz) and then behaves exactly as release 1.0. A device that refuses a switch leaves
 release 1.1 in eMMC state 7, where release 1.0 went on in a mode that the device had not taken.
 
