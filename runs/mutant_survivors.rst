@@ -97,17 +97,17 @@ that a write task fetches ahead when it starts, so a collision has to fall on th
 burst, with the USB port's request on the same bank and its turn to win. The probe on the clean RTL, before the new
 case, counted every eMMC port request that lost its bank, and every push while the head was waiting:
 
-=====================================  ===========  ====================
-run                                    lost a bank  push while waiting
-=====================================  ===========  ====================
-``workload``                           19           0
-``uas``                                56           0
-``emmcerr``                            21           0
-``resets``                             6            0
-``longread``                           23           0
-``cmdq16``                             0            0
-64-sector BOT write and read (scratch) 0            0
-=====================================  ===========  ====================
+======================================  ===========  ====================
+run                                     lost a bank  push while waiting
+======================================  ===========  ====================
+``workload``                            19           0
+``uas``                                 56           0
+``emmcerr``                             21           0
+``resets``                              6            0
+``longread``                            23           0
+``cmdq16``                              0            0
+64-sector BOT write and read (scratch)  0            0
+======================================  ===========  ====================
 
 Every lost arbitration fell on a single request in steady streaming, eight cycles after the one before it, never in a
 fetch burst, so the existing runs cannot reach the fault. The USB port does make bursts of its own: when the host
@@ -189,4 +189,5 @@ Release 1.1
 The patched RTL and testbench of release 1.1 gave the same draw's verdicts in the whole run ``closure_1_1`` and in CI
 at ``67762b0``: 29 of 30 caught and 19 of 20 in control logic, with 23 and 95 the only survivors. The draw holds two
 mutants of ``tap_ctrl`` and one of ``emmc_init``, all caught, the first two by the ``mbist`` run with its refused bus
-width and the third by the ``workload`` run.
+width and the third by the ``workload`` run. The timed case for 102 still catches it in the ``uas`` run, although the
+identification ahead of it is 250 us longer, and 27 is caught by the ``mbist`` run.
