@@ -11,7 +11,7 @@ status latency     the task table registers the completion a second time,       
                    so word 0 is written in cycle 6                              11 runs
 oldest pick        the age matrix takes the newer entry of each pair for the    ``new_entry_youngest`` fails in 9 of
                    older                                                        11 runs
-eMMC capture       the data input register loads one core cycle before the     ``data_before_rise`` fails in all 11
+eMMC capture       the data input register loads one core cycle before the      ``data_before_rise`` fails in all 11
                    ``emmc_clk`` edge                                            runs
 =================  ===========================================================  =====================================
 
