@@ -96,6 +96,41 @@ Attempts that failed
 * The first repair met the worst setup path by resizing its launching flop, which changed a load of the clock tree.
   Registers now keep their cells in the repair, and the path is met by two gates.
 
+Testbench
+---------
+
+The eMMC device model takes ``+emmc_refuse_switch=N`` (1 HS_TIMING, 2 the 8-bit SDR bus width, 3 the 8-bit DDR bus
+width, 4 CMDQ_MODE_EN). It leaves EXT_CSD as it was, answers the CMD6 with a clean R1b, and reports SWITCH_ERROR in
+the status of the next command, until the next hardware reset. It also fails the run if its clock passes 26 MHz while
+HS_TIMING is 0. The reference model gives the identification's commands and arguments, its end state (3, 6 or 7) and
+the eMMC error count from the refused switch, the two enables and what the device offers. Every run compares the last
+identification that the monitor saw with it, and checks that the commands up to the status read after HS_TIMING run
+at 399 kHz and that the clock moves to 28.75 MHz only after that response.
+
+=============  ======================  ====================================================================
+run            refused switch          what the host does with the failed device
+=============  ======================  ====================================================================
+``enum``       HS_TIMING               the whole enumeration test, then a BOT READ that a Mass Storage
+                                       Reset ends, and a TEST UNIT READY whose status shows the READ ended
+``mbist``      8-bit SDR bus width     after the BIST test and a chip reset, a BOT WRITE whose data packet
+                                       is taken, ended by a Mass Storage Reset
+``errors``     8-bit DDR bus width     a UAS READ that ABORT TASK ends, then a chip reset and the run's own
+                                       test
+``cmdq16``     CMDQ_MODE_EN            a UAS WRITE whose data is taken before ABORT TASK, then a chip reset
+                                       and the run's own test
+=============  ======================  ====================================================================
+
+Each case checks state 7, an error count of exactly 1, a queue depth of 0, the exact command sequence, and that no
+eMMC command follows the failure. The expected IDCODE moved to 14B55FFDh in the ``jtag`` and ``resets`` runs, and no
+other check changed. The monitor now drops a frame or data block that a device reset cuts short: the longer bus setup
+moves the chip reset of the ``resets`` run into a command frame, and release 1.0's testbench already failed that run
+on the patched RTL with a CRC7 error on the cut frame. The planted fault of a host that ignores SWITCH_ERROR
+(``tests/faults/eco1_ignore_switch_error.patch``) fails the four refusal runs and passes the other eight.
+
+The twelve runs have 77.2 ms of chip time, 12.1 ms more than release 1.0's bench on the same RTL. No run covers a
+device without DDR or command queuing (state 6), although the reference model gives their identification, and the
+open-drain CMD of the status read after HS_TIMING is not observed, only its clock.
+
 Checks
 ------
 
