@@ -58,7 +58,13 @@ at 399 kHz, and its figures moved a little with it: 30.50 bulk packets per micro
 data packets (7.62) and 7.63 eMMC sectors (8.00).
 
 The release run (``make release``, ``signoff run signoff/kourou_udc_eco1.toml --release --out build/release/1.1``)
-started on the same build when the whole run had ended, and had not ended when this record was written.
+started on the same build when the whole run had ended, at 15:17, and ended at 16:19. Its last line::
+
+    SIGNOFF PASS kourou_udc_eco1: 32 passed; not applicable: rebuilt, levels
+
+Its DRC left out the kit's extra rules, as a release of over 10,000 cells does, and its record check found the 21
+figures that the whole run had written to ``runs/signoff.csv`` again. Its mutants, coverage, gate-level runs and
+faults gave the whole run's results.
 
 Release 1.0, closure run
 ------------------------
