@@ -27,3 +27,4 @@ eco_1_1,eco_release_1_1.rst,functional ECO,0.109,0.000,0.041,,0,1004167,release 
 closure_1_1,signoff.rst,sign-off,0.109,0.000,0.041,,0,1004167,make signoff from a clean checkout at 67762b0; release 1.0 rebuilt to its checksums; SIGNOFF PASS kourou_udc_eco1 31 passed; frozen 7 of 7; DRC clean with extra rules and density; power 39.5 mW; IR 0.145% VDD; at 1.25x 0.180% VDD and 0.139% VSS; current density 34.7%; every own check passes
 ci_1_1,signoff.rst,CI,,,,,,,.ci/run on a clean clone of 67762b0 with an empty HOME; passed in 22 minutes (1322 s) at a load of about 25; mutants 19 minutes; 29 of 30 and 19 of 20
 release_1.1,signoff.rst,sign-off (release),0.109,0.000,0.041,,0,1004167,signoff run --release on the closure_1_1 build at 67762b0; SIGNOFF PASS kourou_udc_eco1 32 passed; extra DRC rules left out as for any release over 10;000 cells; record 21 of 21
+ci_c6e0c89,signoff.rst,CI,,,,,,,.ci/run on a clean clone of c6e0c89 with an empty HOME on an otherwise idle machine; passed in 12 minutes (734 s); mutants 641 s; bench runs 267 s together
