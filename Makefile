@@ -31,7 +31,7 @@ $(FLOW_DIR)/1_synth.v: design.json $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
 
 # Floorplan, pad ring and macros
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
-$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/spares.tcl scripts/spare_islands.py flow/clocks.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
 	$(PNR) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/2_1_floorplan.log
 
 # Scan flops, before the grid

@@ -162,4 +162,6 @@ foreach {x y} {543.64 1017.25 1188.30 1017.25 543.64 1521.49 1188.30 1521.49} {
   create_blockage -region [list $x1 $y1 [expr {$x1 + 416.64}] [expr {$y1 + 92.0}]] -max_density 40
 }
 
+source flow/spares.tcl
+
 write_db $flow_dir/2_1_floorplan.odb

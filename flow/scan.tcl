@@ -14,6 +14,9 @@ set scan_twins {
 set scan_excluded {u_core.u_tap.* u_core.u_bsr.* *.stage1*}
 set scan_excluded_clock jtag_tck
 
+# Spare registers of the islands stay out of the chains
+set scan_spares {spare_*}
+
 # Eight chains in on utmi_data[7:0], out through the placeholders that drive utmi_data[15:8] in test mode
 set scan_chains 8
 set scan_inputs {utmi_data[0] utmi_data[1] utmi_data[2] utmi_data[3] utmi_data[4] utmi_data[5] utmi_data[6] utmi_data[7]}

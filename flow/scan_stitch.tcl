@@ -10,7 +10,7 @@ set db [ord::get_db]
 # Scan flops by tree, each tree in bands of rows, alternate bands run back
 set flops {}
 foreach inst [$block getInsts] {
-  if {[regexp {^sg13g2_sdfrbp} [[$inst getMaster] getName]]} {
+  if {[regexp {^sg13g2_sdfrbp} [[$inst getMaster] getName]] && ![string match $scan_spares [$inst getName]]} {
     lassign [$inst getLocation] x y
     set band [expr {int([ord::dbu_to_microns $y] / $scan_band)}]
     set along [expr {$band % 2 ? -$x : $x}]
