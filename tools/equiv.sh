@@ -58,6 +58,7 @@ kept = []
 assigns = []
 ties = []
 seen = set()
+spares = 0
 for statement in statements:
     words = statement.split(None, 1)
     if not words:
@@ -84,6 +85,12 @@ for statement in statements:
             else:
                 assigns.append(f"  assign {signal} = {plain(net)};")
         continue
+    # Unused spare cells drive nothing but their island's tie nets; a spare that a fix has wired in stays
+    if instance.startswith("spare_"):
+        outputs = re.findall(r"\.(?:Y|X|Q|L_LO|L_HI)\(\s*(\\\S+\s|[^)\s]+)\s*\)", pins)
+        if all(re.fullmatch(r"\\?spare_\d+_(low|high)\s*", net) for net in outputs):
+            spares += 1
+            continue
     if "u_scan_out_buffer_" in instance:
         output = re.search(r"\.X\(\s*(\\\S+\s|[^)\s]+)\s*\)", pins).group(1)
         ties.append(f"  sg13g2_tielo equiv_scan_tie_{len(ties)} (.L_LO({plain(output)}));")
@@ -100,6 +107,7 @@ if missing:
     sys.exit(f"pad pins not found in the netlist: {missing[:4]}")
 if len(ties) != 8:
     sys.exit(f"{len(ties)} scan output buffers, not 8")
+print(f"unused spare cells left out: {spares}")
 
 with open(out, "w") as file:
     file.write("module udc_core (" + ", ".join(name for _, _, name in ports) + ");\n")
