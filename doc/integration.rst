@@ -167,8 +167,11 @@ gets NAK until the flush is over, a few round trips between the two clock domain
 Revisions
 =========
 
-Two revisions share the pinout, the pad ring and the layout outside a few hundred cells of the eMMC host and the TAP.
-Software and testers tell them apart by the IDCODE's version field:
+Every release shares the pinout, the pad ring and the outline. Release 1.1 was made as an ECO on release 1.0's routed
+chip and differs from it only in a few hundred cells of the eMMC host and the TAP. Release 2.0 is a new layout of
+release 1.1's function on the same floorplan, with spare-cell islands and metal-programmable revision bits added, and
+is the base for later fixes in the metal layers alone. Software and testers tell the releases apart by the IDCODE's
+version field:
 
 ========  ===========  =====================================================  ==============================
 release   IDCODE       change                                                 BSDL
@@ -177,16 +180,66 @@ release   IDCODE       change                                                 BS
 1.1       14B55FFDh    the device status is read with CMD13 after every       ``doc/bsdl/kourou_udc_1_1.bsd``
                        CMD6 of the bus setup, and a refused switch fails
                        identification
+2.0       24B55FFDh    release 1.1's function on a new base with spare-cell   ``doc/bsdl/kourou_udc_2_0.bsd``
+                       islands and revision bits (see Metal-only fixes)
 ========  ===========  =====================================================  ==============================
 
 Each revision has its own BSDL file, which differ only in the version bits of IDCODE_REGISTER. A file with the
 version field left open would also pass a boundary-scan tool's IDCODE test on the wrong revision, and the version is
-the only way to see from outside which identification a chip runs. A board test that must accept both revisions
+the only way to see from outside which identification a chip runs. A board test that must accept several revisions
 should load the file that matches the IDCODE it reads.
 
 With a device that takes every switch, release 1.1 identifies it in four more commands (250 us more, nearly all of it
 the CMD13 after HS_TIMING at 399 kHz) and then behaves exactly as release 1.0. A device that refuses a switch leaves
-release 1.1 in eMMC state 7, where release 1.0 went on in a mode that the device had not taken.
+release 1.1 in eMMC state 7, where release 1.0 went on in a mode that the device had not taken. Release 2.0 behaves
+as release 1.1 at every pin except in its IDCODE.
+
+Metal-only fixes
+================
+
+A fix on release 2.0 changes only the metal layers and keeps every base layer of the chip. It takes its new logic
+from spare cells already placed in the core, and it changes the IDCODE's version field in the same metal change.
+
+Spare-cell islands
+------------------
+
+The core holds 30 spare-cell islands, placed and fixed at the floorplan so that no standard cell lies farther than
+300 um (Manhattan) from the nearest one. Each island contains:
+
+=========================================================  ======  ===============================================
+cell                                                       count   connections in release 2.0
+=========================================================  ======  ===============================================
+``sg13g2_sdfrbpq_1``                                       2       D, SCD and SCE low, RESET_B high, CLK on the
+                                                                   clock tree
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``    2 each  every input low, output open
+``sg13g2_mux2_1``, ``sg13g2_a21oi_1``,                     1 each  every input low, output open
+``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_2``
+``sg13g2_tielo``, ``sg13g2_tiehi``                         1 each  the island's own ties
+=========================================================  ======  ===============================================
+
+Instances are named ``spare_KK_CELL`` after the island's number KK (for example ``spare_07_dff_0``,
+``spare_07_nand2_1`` and ``spare_07_tielo``), and the island's tie nets are ``spare_KK_low`` and ``spare_KK_high``.
+The clock pin of a spare register is a sink of the free-running clock tree of the domain around its island
+(``utmi_clk`` in the packet engine's part of the USB side, ``core_clk`` elsewhere), balanced with the other sinks, so
+a fix never has to add a load to a clock net. Spare registers are not on the scan chains, and a register that a fix
+takes into use stays off them.
+
+A fix uses an island near the logic it changes. The spare's input is cut from the tie net in metal and wired to the
+logic, and its output is routed to its new loads.
+
+Revision bits
+-------------
+
+The version field (IDCODE bits 31:28) comes from four pairs of tie cells beside the TAP, ``hi_N`` and ``lo_N`` in
+``u_core.u_tap.u_revision`` for bit N. Each bit's net leaves from the cell of the release's value, and the other cell
+of the pair drives a net of its own that nothing reads. Release 2.0 takes bit 1 from ``hi_1`` and bits 0, 2 and 3
+from ``lo_0``, ``lo_2`` and ``lo_3``.
+
+A fix that changes the version moves one connection per bit in the metal layers, from the lo cell to the hi cell of
+the pair or back. Version 3h, for example, moves bit 0 from ``lo_0`` to ``hi_0`` and reads 34B55FFDh. The version
+field is loaded only at Capture-DR, and the version bits of the IDCODE shift register reset to 0h, so no register
+changes with the release. The 0h never reaches TDO, because Capture-DR always comes before Shift-DR. Every fixed
+revision gets its own BSDL file and a row in the table above.
 
 Test
 ====
