@@ -836,7 +836,7 @@ instruction      opcode  data register                length  effect
 ===============  ======  ===========================  ======  =====================================================
 EXTEST           00000   boundary                     103     the boundary update stage drives every output and
                                                               enable
-IDCODE           00001   device identification        32      reads 14B55FFDh
+IDCODE           00001   device identification        32      reads 24B55FFDh
 SAMPLE/PRELOAD   00010   boundary                     103     pins captured, update stage loaded, function kept
 CLAMP            00011   bypass                       1       the update stage drives the pads, as in EXTEST
 SCAN_MODE        01000   bypass                       1       test mode (see Scan mode). Private
@@ -845,9 +845,11 @@ MBIST_STATUS     01010   MBIST status                 13      memory BIST result
 BYPASS           11111   bypass                       1       every other opcode selects it too
 ===============  ======  ===========================  ======  =====================================================
 
-The IDCODE is version 1h, part number 4B55h, manufacturer field 7FEh and bit 0 set. Release 1.0, whose identification
-does not read the device status after a switch, reads version 0h (04B55FFDh). The manufacturer field is a placeholder
-that the owner's JEP106 code replaces before release.
+The IDCODE is version 2h, part number 4B55h, manufacturer field 7FEh and bit 0 set. The version bits of the shift
+register reset to 0h and take the chip's revision bits at Capture-DR, which always comes before Shift-DR, so a scan
+never shifts out the 0h. Release 1.0 reads version 0h (04B55FFDh) and release 1.1 version 1h (14B55FFDh), as
+*kourou-udc integration notes* list in section Revisions. The manufacturer field is a placeholder that the owner's
+JEP106 code replaces before release.
 
 Memory BIST
 -----------

@@ -463,6 +463,74 @@ Memory BIST runs March C- on all eleven SRAMs through their BIST ports at 115 MH
 one access a cycle draw about 18 mW, far above their share in the workload. Each SRAM's supply connection is sized for
 one access every cycle.
 
+Spare cells and revision bits
+=============================
+
+Release 2.0 keeps release 1.1's function, pads, outline and floorplan, and is laid out so that a later fix can be
+made in the metal layers alone. Release 1.1's fix of 75 register inputs needed new cells and so every layer. Two
+additions serve such fixes: islands of spare cells spread over the core, and revision bits whose value a metal change
+can move.
+
+Spare-cell islands
+------------------
+
+An island contains 15 cells:
+
+==========================================================  ======  ============================================
+cells                                                       count   use
+==========================================================  ======  ============================================
+``sg13g2_sdfrbpq_1``                                        2       a register with reset
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``     2 each  simple gates
+``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``   1 each  selection, AND-OR terms, parity, a buffer
+``sg13g2_xor2_1``, ``sg13g2_buf_2``
+``sg13g2_tielo``, ``sg13g2_tiehi``                          1 each  the island's own ties
+==========================================================  ======  ============================================
+
+The cells of an island take 64.8 um of row, about 245 um2. Instances are named ``spare_KK_CELL`` after the island's
+number (``spare_07_dff_0``, ``spare_07_nand2_1``, ``spare_07_tielo``), and the tie cells drive ``spare_KK_low`` and
+``spare_KK_high``. Every input of a spare gate is on ``spare_KK_low`` and every output is open. A spare register has D,
+SCD and SCE on ``spare_KK_low`` and RESET_B on ``spare_KK_high``.
+
+The clock pin of a spare register is a normal sink of the free-running tree of the domain around its island
+(``utmi_clk`` in the packet engine's part of the USB side, ``core_clk`` elsewhere), and the tree builder balances it
+with the rest. A tied clock would leave two unclocked register pins an island, which the constraint check of every
+mode rejects. A fix could not clock a spare register later either, because a leaf net already has up to eight sinks
+near the 150 ps slew limit and a metal-only change cannot add a buffer. Spare registers stay out of the scan chains,
+so the stitch query leaves out spare cells by name and the scan check counts them apart. The repair stages leave
+spare cells and revision cells alone by name, without dont-touch on the registers, which would stop the tree builder.
+
+The islands are placed and fixed at the floorplan, before global placement. The floorplan script finds the
+standard-cell rows by query and adds islands by a greedy cover of the rows until no point of a row lies farther than
+300 um (Manhattan) from an island. At 115 MHz that bounds a fix's new wire to about 0.1 ns. Islands beyond those of
+the cover go to the control region (transport parser and task table) and then to the eMMC side, where fixes are
+likeliest.
+
+The count is set from release 2.0's placed cell area, so that the routed utilization stays at or under 52.0%.
+Release 1.1 adds about 1,210 um2 to release 1.0's routed cells, and every island adds 245 um2, 0.007% of the core.
+Release 2.0 has 30 islands.
+
+A fix takes the island nearest to the logic it changes. The spare's inputs are cut from ``spare_KK_low`` in metal and
+wired to the logic, and its output is routed to its new loads. The revision bits are moved in the same metal change.
+
+Revision bits
+-------------
+
+The IDCODE version field (bits 31:28) comes from the ``revision_id`` wrapper in the TAP. Each bit has a
+``sg13g2_tiehi`` (``hi_N``) and a ``sg13g2_tielo`` (``lo_N``), placed side by side and fixed in the test region beside
+the TAP. The bit's net leaves from the cell of the release's value, and the other cell of the pair drives a net that
+nothing reads, so a later revision changes a bit by moving one connection in metal. Synthesis keeps both cells and
+does not carry the constant into the IDCODE register. Release 2.0 takes bit 1 from ``hi_1`` and the other bits from
+their tie-low cells, so it reads version 2h (IDCODE 24B55FFDh).
+
+The version bits of the IDCODE shift register reset to a fixed 0h and take the revision nets only at Capture-DR. A
+reset value taken from the nets would make synthesis choose a set or a reset flop by the release's value (release 1.1
+had to swap that register's cell), and a metal-only change cannot swap a cell. IEEE 1149.1 always passes Capture-DR
+before Shift-DR, so the 0h is never shifted out.
+
+The floorplan check in CI holds the island count, their mix, places and ties, the 300 um rule and the revision
+pairs. A netlist copy with one revision bit moved to the other cell of its pair must read the changed IDCODE in the
+boundary-scan run and fail it.
+
 Sizes and margins
 =================
 
