@@ -499,3 +499,10 @@ eco-exceptions: eco-counts
 	  sed -e 's/\\//g' -e 's/.*/  "&",/' $(ECO_DIR)/counts/cell_removed.txt; \
 	  grep -v '^eco1_' $(ECO_DIR)/counts/cell_added.txt | sed -e 's/\\//g' -e 's/.*/  "&",/'; \
 	  echo "]"; } > $(ECO_EXCEPTIONS)
+
+# Planted fault of the revision bits: a copy of the gate netlist with version bit 0 moved from its tie-low cell to its
+# tie-high cell, which the boundary-scan run and the BSDL run must fail on
+REVISION_FAULT_NETLIST ?= $(FLOW_DIR)/revision_fault.v
+.PHONY: revision-fault-netlist
+revision-fault-netlist: $(GATE_NETLIST) scripts/revision_fault.py
+	python3 scripts/revision_fault.py $(GATE_NETLIST) $(REVISION_FAULT_NETLIST) --bit 0
