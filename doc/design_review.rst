@@ -2,9 +2,10 @@
 Design review
 =============
 
-The plan's review worked concrete cases through the plan before design work, and a second reading of the plan and
-the requirements added five cases (R1 to R5). Each row gives the failing case, its severity, what was done, and the
-testbench run (``+test=NAME``) or flow run that covers it. A run that is still open is listed in ``signoff/pending``.
+The plan's review worked concrete cases through the plan before design work, and a second reading of the plan and the
+requirements added five cases (R1 to R5). The spare-cell islands and revision bits of release 2.0 had a review of
+their own (S1 to S5). Each row gives the failing case, its severity, what was done, and the testbench run
+(``+test=NAME``) or flow run that covers it. A run that is still open is listed in ``signoff/pending``.
 
 Ordinary operation
 ==================
@@ -208,3 +209,55 @@ Second reading of the plan
      - serious
      - The shift constraints leave scan enable free, so shift and capture are both timed at 40 ns, across trees too.
      - shift-mode setup and hold at sign-off (run ``routed_eco``, +1.120 ns and +0.041 ns)
+
+Release 2.0
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - S1
+     - With each spare register's clock tied low, the placed design has two unclocked register pins an island, so the
+       constraint check of every mode fails in CI, as do sign-off's constrained and early checks.
+     - serious
+     - The clock pin of every spare register is a sink of the free-running tree of its domain, balanced by the tree
+       builder.
+     - constraint check of every mode on the placed design; sign-off's early check in CI
+   * - S2
+     - A fix cannot clock a spare register from a leaf net later. A leaf has up to eight sinks, the fanout limit, with
+       its clock pins near the 150 ps slew limit, and it may be gated or of another clock, while a metal-only change
+       cannot add a buffer.
+     - serious
+     - As S1, the spare registers are on the tree from the start.
+     - sign-off's electrical and timing checks on release 2.0; skew over every sink in the clock check
+   * - S3
+     - The stitch query takes every ``sg13g2_sdfrbp*`` cell, so the spare registers join the chains, each island a
+       clock group of its own with a lock-up latch, and a tied clock cuts every chain through one.
+     - serious
+     - The stitch query leaves out spare cells by name, and the scan check counts them apart.
+     - scan shift simulation through every chain; floorplan and scan check in CI
+   * - S4
+     - A version bit that changes from 0 to 1 in the IDCODE reset value turns its register into a set flop, as in
+       release 1.1, a cell change that a metal-only fix cannot make.
+     - serious
+     - The version bits reset to a fixed 0h and take the revision nets only at Capture-DR, which IEEE 1149.1 always
+       passes before Shift-DR.
+     - planted fault: a netlist copy with bit 0 moved from ``lo_0`` to ``hi_0`` fails the ``jtag`` run and the BSDL
+       run; BSDL run on the final netlist
+   * - S5
+     - The utilization check read release 1.0's database for release 1.1 too, so release 1.1's 51.68% was release
+       1.0's figure. Release 1.1 adds about 1,210 um2 and 32 islands 7,840 um2 more, about 51.94%, which leaves
+       about 2,100 um2 to the limit against a 2,500 um2 spread between routed runs on this outline.
+     - minor
+     - The check measures the layout of the release it is run for, and the island count is set from release 2.0's
+       placed area.
+     - utilization check on release 2.0's routed layout; release 1.1's figure measured on its own layout
+
+The review also found that the tie net of an island, with about 30 loads, does not trip the fanout check, because
+constant pins are exempt, and that 28 to 32 islands can meet the 300 um rule on this floorplan.
