@@ -15,10 +15,28 @@ set scene_spef(fast) fast_wires
 source flow/scenes.tcl
 report_scenes
 
-# Setup first, then hold with its margin into the SRAMs, each ending with the cells legal
+# Pads' core-side data pins lie 40 um and more outside the rows, and a weak buffer there slows the whole pad: the
+# repair leaves buf_1 and buf_2 on these nets, so they become buf_4 first
 remove_fillers
 global_route -start_incremental
+set pad_drivers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set pin [$inst findITerm c2p]
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]] || $pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    replace_cell [[$driver getInst] getName] sg13g2_buf_4
+    incr pad_drivers
+  }
+}
+puts "pad drivers sized up: $pad_drivers"
+
+# Setup first, then hold with its margin into the SRAMs, each ending with the cells legal. A first setup round at a
+# margin of 0.1 ns was taken back whole, as it ended worse than it began, so the margin rises in a second round.
 repair_timing -setup -setup_margin 0.05 -skip_gate_cloning
+repair_timing -setup -setup_margin 0.1 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 global_connect
