@@ -101,27 +101,12 @@ eco: $(FLOW_DIR)/7_eco.odb
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb $(ECO_SPEF) flow/eco.tcl flow/scenes.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
 	$(PNR) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/7_eco.log
 
-# The chip that the own checks, the views and sign-off read: release 1.1, release 1.0's routed chip after the
-# functional ECO, unless RELEASE=1.0 is given
-RELEASE ?= 1.1
+# The chip that the own checks, the views and sign-off read
+LAYOUT := $(FLOW_DIR)/7_eco
+SIGNOFF_CONFIG := signoff/kourou_udc.toml
+BSDL ?= doc/bsdl/kourou_udc_2_0.bsd
+SIGNOFF_OUT ?= build/signoff/kourou_udc
 ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ifeq ($(RELEASE),1.0)
-  LAYOUT := $(FLOW_DIR)/7_eco
-  SIGNOFF_CONFIG := signoff/kourou_udc.toml
-  SOURCES_READY :=
-  SOURCE_ROOT :=
-  BSDL ?= doc/bsdl/kourou_udc.bsd
-else ifeq ($(RELEASE),1.1)
-  LAYOUT := $(ECO_DIR)/8_eco
-  SIGNOFF_CONFIG := signoff/kourou_udc_eco1.toml
-  SOURCES_READY := $(ECO_SRC)/applied
-  SOURCE_ROOT := $(ECO_SRC)/
-  BSDL ?= doc/bsdl/kourou_udc_1_1.bsd
-else
-  $(error RELEASE is 1.0 or 1.1, not $(RELEASE))
-endif
-SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # GDS with the kit's cell layouts, seal ring and fill
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -141,15 +126,13 @@ clock-check: $(LAYOUT).odb scripts/clock_check.tcl scripts/clock_trunk.py
 	python3 scripts/clock_trunk.py $(TECH_LEF) $(LAYOUT).def 2>&1 | tee $(OWN_DIR)/clock_trunk.log
 
 # The project's own checks on the routed design, with their logs in build/owncheck
-OWN_DIR := build/owncheck/$(RELEASE)
+OWN_DIR := build/owncheck
 KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS := $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT_VIEWS)/sg13g2_io/verilog/sg13g2_io.v $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-CHECK_RTL = $(addprefix $(SOURCE_ROOT),$(RTL_FILES))
-CHECK_BENCH = $(addprefix $(SOURCE_ROOT),$(BENCH_FILES))
 GATE_NETLIST ?= $(LAYOUT).v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 NETLIST_RUNS := mbist jtag
@@ -164,19 +147,19 @@ scan-check: $(GATE_NETLIST) $(SCAN_CHAINS) tests/scan_shift_tb.sv tb/jtag_driver
 	grep -q '^SCAN PASS' $(OWN_DIR)/scan_check.log
 
 # No pad drive or enable unknown once reset has acted, from X, on the RTL and on the routed netlist
-x-check: $(SOURCES_READY) $(GATE_NETLIST) tests/x_check_tb.sv
+x-check: $(GATE_NETLIST) tests/x_check_tb.sv
 	mkdir -p $(OWN_DIR)
-	$(call SIM_RTL,x_check_tb,$(CELL_MODELS) $(CHECK_RTL) tests/x_check_tb.sv $(X_CHECK_ARGS)) 2>&1 | tee $(OWN_DIR)/x_check_rtl.log
+	$(call SIM_RTL,x_check_tb,$(CELL_MODELS) $(RTL_FILES) tests/x_check_tb.sv $(X_CHECK_ARGS)) 2>&1 | tee $(OWN_DIR)/x_check_rtl.log
 	grep -q '^X CHECK PASS' $(OWN_DIR)/x_check_rtl.log
 	$(call SIM_GATES,x_check_tb,$(CELL_MODELS) $(GATE_NETLIST) tests/x_check_tb.sv $(X_CHECK_ARGS)) 2>&1 \
 	  | tee $(OWN_DIR)/x_check_netlist.log
 	grep -q '^X CHECK PASS' $(OWN_DIR)/x_check_netlist.log
 
 # The testbench's memory BIST and boundary-scan runs on the routed netlist, at zero delay
-netlist-bench: $(GATE_NETLIST) $(SOURCES_READY)
+netlist-bench: $(GATE_NETLIST)
 	mkdir -p $(OWN_DIR)
 	for test in $(NETLIST_RUNS); do \
-	  $(call SIM_GATES,kourou_udc_tb,$(CELL_MODELS) $(GATE_NETLIST) $(CHECK_BENCH) +test=$$test +period_ns=8.695) 2>&1 \
+	  $(call SIM_GATES,kourou_udc_tb,$(CELL_MODELS) $(GATE_NETLIST) $(BENCH_FILES) +test=$$test +period_ns=8.695) 2>&1 \
 	    | tee $(OWN_DIR)/netlist_$$test.log; \
 	  grep -q '^BENCH PASS' $(OWN_DIR)/netlist_$$test.log; \
 	  if grep -q 'BENCH FAIL' $(OWN_DIR)/netlist_$$test.log; then exit 1; fi; \
@@ -195,7 +178,7 @@ bsdl-check: $(GATE_NETLIST) $(BSDL) scripts/bsdl.py tests/bsdl_tb.sv tb/jtag_dri
 # Cells and macros over the core of the routed design, against 52%
 utilization-check: $(LAYOUT).odb scripts/utilization_check.tcl
 	mkdir -p $(OWN_DIR)
-	$(PNR) scripts/utilization_check.tcl 2>&1 | tee $(OWN_DIR)/utilization_check.log
+	UTILIZATION_DB=$(LAYOUT).odb $(PNR) scripts/utilization_check.tcl 2>&1 | tee $(OWN_DIR)/utilization_check.log
 
 # Every mode's constraints on the placed design: no name that matches nothing, no untimed endpoint
 constraints: $(FLOW_DIR)/3_5_place.odb
@@ -225,9 +208,8 @@ signal-layers: $(LAYOUT).odb scripts/signal_layers.py
 # Pinout of the routed layout, checked against the pad table, the pad ring, the BSDL's pin map and the scan chains
 IO_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef
 PINOUT_INPUTS := $(LAYOUT).def flow/pads.tcl rtl/pad_ring.sv $(BSDL) $(SCAN_CHAINS) scripts/pinout.py scripts/bsdl.py
-# Both releases have one pinout, and the document names release 1.1's layout as its source
 PINOUT = python3 scripts/pinout.py $(LAYOUT).def --lef $(IO_LEF) --lef $(BOND_LEF) --pad-table flow/pads.tcl \
-  --pad-ring rtl/pad_ring.sv --bsdl $(BSDL) --chains $(SCAN_CHAINS) --source 8_eco.def
+  --pad-ring rtl/pad_ring.sv --bsdl $(BSDL) --chains $(SCAN_CHAINS) --source 7_eco.def
 .PHONY: pinout pinout-check
 pinout: $(PINOUT_INPUTS)
 	$(PINOUT) --write doc/pinout.rst
@@ -250,7 +232,7 @@ current-density: scripts/current_density.py
 # and SPEF at each corner and the constraints of every mode, each read back by a tool. The SPEF files are sign-off's
 # own extraction of $(LAYOUT), so the views follow the sign-off run.
 .PHONY: views
-VIEWS_DIR := build/views/$(RELEASE)
+VIEWS_DIR := build/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 VIEW_NETLIST := $(VIEWS_DIR)/kourou_udc.v
@@ -325,7 +307,7 @@ current-sample:
 # runs after the sign-off command. The grid is solved by OpenROAD, which sign-off runs, because the router's own solver
 # lumps the Metal1 rails into far fewer segments and its figures cannot be set beside sign-off's.
 .PHONY: power-integrity
-POWER_DIR := build/power_integrity/$(RELEASE)
+POWER_DIR := build/power_integrity
 SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 PAD_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(BOND_LEF)
 power-integrity: scripts/power_integrity.py scripts/ir_drop.tcl scripts/current_density.py $(SIGNOFF_CONFIG)
@@ -350,48 +332,29 @@ picture: $(FLOW_DIR)/3_5_place.odb scripts/picture.tcl
 layout-picture: $(LAYOUT).odb scripts/picture.tcl
 	PICTURE_DEF=$(LAYOUT).def PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl
 
-# Release 1.1: the frozen RTL and testbench of release 1.0 with the ECO's patches applied, in a copy
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/applied
-$(ECO_SRC)/applied: $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch; done
-	touch $@
-
-# Release 1.0's routed chip, rebuilt, against the checksums of its signed-off build
-.PHONY: release-1.0-check
-release-1.0-check: $(FLOW_DIR)/7_eco.odb
-	cd $(FLOW_DIR) && sha256sum --check $(CURDIR)/eco/release_1_0.sha256
-
 # Sign-off's lock, design, testbench, mutant and coverage checks; items listed in signoff/pending leave it open, not failed
-bench: $(SOURCES_READY)
+bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
-# Continuous integration: the bench checks of the release, then release 1.0's flow through placement, which the
-# functional ECO leaves as it is, with its equivalence, early sign-off and floorplan checks
+# Continuous integration: the bench checks, then the flow through placement with its constraint check in every mode,
+# equivalence, early sign-off and floorplan check
 ci: bench detail constraints equiv early check-floorplan
 
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model
 
-# The project's own checks on the routed, sealed and filled layout, then the whole sign-off. For release 1.1 this
-# rebuilds release 1.0 first and checks it against its checksums.
+# The project's own checks on the routed, sealed and filled layout, then the whole sign-off
 SIGNOFF_ARGS ?=
-RELEASE_CHECK := $(if $(filter 1.1,$(RELEASE)),release-1.0-check)
-signoff: $(LAYOUT).gds $(RELEASE_CHECK) clock-check scan-check x-check netlist-bench bsdl-check pinout-check \
-  utilization-check signal-layers
+signoff: $(LAYOUT).gds clock-check scan-check x-check netlist-bench bsdl-check pinout-check utilization-check \
+  signal-layers
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; $(MAKE) current-density || status=1; \
 	  $(MAKE) power-integrity || status=1; exit $$status
 
 # The release bars on the same build, after make signoff
 .PHONY: release
 release:
-	signoff run $(SIGNOFF_CONFIG) --release --out build/release/$(RELEASE)
+	signoff run $(SIGNOFF_CONFIG) --release --out build/release
 
 versions:
 	$(TOOL_VERSIONS)
@@ -399,13 +362,29 @@ versions:
 clean:
 	rm -rf $(FLOW_DIR)
 
-# Functional ECO, release 1.1
+# Functional ECO on a released chip, as release 1.1 was made from release 1.0
 #
-# Release 1.0's routed chip takes the patched RTL's changed logic as new cells, placed and routed among the locked
-# old ones. The stages read the patched sources of $(ECO_SRC) and write $(ECO_DIR).
-ECO_START := $(FLOW_DIR)/7_eco
+# The released routed chip takes the patched RTL's changed logic as new cells, placed and routed among the locked
+# old ones. A fix names its start database, its patches to rtl/ and tb/, and its own sign-off configuration, whose
+# files lie in $(ECO_DIR); the stages read the patched sources of $(ECO_SRC) and write $(ECO_DIR).
+ECO_START ?= $(FLOW_DIR)/7_eco
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_SIGNOFF ?= signoff/kourou_udc_fix.toml
+ECO_EXCEPTIONS ?= signoff/kourou_udc_fix.frozen.toml
 ECO_LAYOUT := $(ECO_DIR)/8_eco
-ECO_SIGNOFF := signoff/kourou_udc_eco1.toml
+ECO_SRC := $(ECO_DIR)/src
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+# The RTL and testbench with the fix's patches applied, in a copy
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/applied
+$(ECO_SRC)/applied: $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES)
+	test -n "$(ECO_PATCHES)" || { echo "no patches in eco/" >&2; exit 1; }
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	touch $@
 
 # Synthesis of the patched RTL with the release's script and constraints
 .PHONY: eco-synth
@@ -479,7 +458,7 @@ eco-counts: $(ECO_LAYOUT).odb scripts/eco_counts.py
 	mkdir -p $(ECO_DIR)/counts
 	python3 scripts/eco_counts.py $(ECO_START).def $(ECO_LAYOUT).def --lists $(ECO_DIR)/counts 2>&1 | tee $(ECO_DIR)/counts.log
 
-# Sign-off's slack and electrical checks on release 1.1
+# Sign-off's slack and electrical checks on the fixed chip
 .PHONY: eco-timing
 eco-timing: $(ECO_LAYOUT).odb
 	signoff run $(ECO_SIGNOFF) --only slack,electrical --out $(ECO_DIR)/signoff_timing
@@ -487,12 +466,11 @@ eco-timing: $(ECO_LAYOUT).odb
 .PHONY: functional-eco
 functional-eco: $(ECO_LAYOUT).gds eco-equiv eco-counts
 
-# Release 1.0's cells that release 1.1 removes or renames, as the frozen check's exceptions: the swept cones, and the
-# IDCODE version register under its new name. The file is generated and committed, so that sign-off reads it.
-ECO_EXCEPTIONS := signoff/kourou_udc_eco1.frozen.toml
+# The released chip's cells that the fix removes or renames, as the frozen check's exceptions: the swept cones, and
+# registers under new names. The file is generated and committed, so that sign-off reads it.
 .PHONY: eco-exceptions
 eco-exceptions: eco-counts
-	{ echo "# Generated by make eco-exceptions from the ECO's counts: release 1.0's cells that release 1.1 removes,"; \
+	{ echo "# Generated by make eco-exceptions from the ECO's counts: the released chip's cells that the fix removes,"; \
 	  echo "# then the added cells that keep a register's name"; \
 	  echo "[frozen]"; \
 	  echo "except = ["; \
