@@ -506,3 +506,10 @@ REVISION_FAULT_NETLIST ?= $(FLOW_DIR)/revision_fault.v
 .PHONY: revision-fault-netlist
 revision-fault-netlist: $(GATE_NETLIST) scripts/revision_fault.py
 	python3 scripts/revision_fault.py $(GATE_NETLIST) $(REVISION_FAULT_NETLIST) --bit 0
+
+# Spare-cell islands and revision pairs on a later database, the routed layout unless ISLAND_DB names another: the
+# same masters, places and connections as the floorplan gave them
+ISLAND_DB ?= $(FLOW_DIR)/7_eco.odb
+.PHONY: check-islands
+check-islands: $(ISLAND_DB) scripts/check_islands.tcl
+	ISLAND_DB=$(ISLAND_DB) $(PNR) scripts/check_islands.tcl 2>&1 | tee $(basename $(ISLAND_DB))_islands.log

@@ -213,6 +213,9 @@ foreach script [glob flow/*.tcl] {
   }
 }
 
+# Spare-cell islands and revision pairs
+source scripts/check_islands.tcl
+
 if {[llength $failures]} {
   error "[llength $failures] floorplan or scan targets missed"
 }
