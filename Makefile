@@ -513,3 +513,14 @@ ISLAND_DB ?= $(FLOW_DIR)/7_eco.odb
 .PHONY: check-islands
 check-islands: $(ISLAND_DB) scripts/check_islands.tcl
 	ISLAND_DB=$(ISLAND_DB) $(PNR) scripts/check_islands.tcl 2>&1 | tee $(basename $(ISLAND_DB))_islands.log
+
+# Planted fault of the island check: a copy of a database, the placed one unless ISLAND_FAULT_FROM names another, with
+# island 07's tie cut (ISLAND_FAULT=tie) or the island removed (ISLAND_FAULT=island), which make check-islands
+# ISLAND_DB=$(ISLAND_FAULT_DB) must fail on
+ISLAND_FAULT ?= tie
+ISLAND_FAULT_FROM ?= $(FLOW_DIR)/3_5_place.odb
+ISLAND_FAULT_DB ?= $(FLOW_DIR)/island_fault.odb
+.PHONY: island-fault
+island-fault: $(ISLAND_FAULT_FROM) scripts/island_fault.tcl
+	ISLAND_FAULT=$(ISLAND_FAULT) ISLAND_FAULT_FROM=$(ISLAND_FAULT_FROM) ISLAND_FAULT_DB=$(ISLAND_FAULT_DB) \
+	  $(PNR) scripts/island_fault.tcl
