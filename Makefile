@@ -524,3 +524,8 @@ ISLAND_FAULT_DB ?= $(FLOW_DIR)/island_fault.odb
 island-fault: $(ISLAND_FAULT_FROM) scripts/island_fault.tcl
 	ISLAND_FAULT=$(ISLAND_FAULT) ISLAND_FAULT_FROM=$(ISLAND_FAULT_FROM) ISLAND_FAULT_DB=$(ISLAND_FAULT_DB) \
 	  $(PNR) scripts/island_fault.tcl
+
+# Picture of the placed spare-cell islands by clock domain and of the revision cells, on the floorplan
+.PHONY: island-picture
+island-picture: $(FLOW_DIR)/3_5_place.odb scripts/island_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/island_picture.tcl
