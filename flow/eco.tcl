@@ -33,10 +33,44 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "pad drivers sized up: $pad_drivers"
 
+# The SRAMs' output nets and their loads stay as placed through the setup repair. Sized up there, a load 200 um from
+# its pin moved away from its antenna diode and took the net past the outputs' 64 fF limit, and moving such loads
+# beside the pins crowded the pin channels.
+set held {}
+foreach macro [[ord::get_db_block] getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {![$pin isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    lappend held $net
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $macro} {
+        lappend held [$load getInst]
+      }
+    }
+  }
+}
+set held [lsort -unique $held]
+set released {}
+foreach object $held {
+  if {![$object isDoNotTouch]} {
+    $object setDoNotTouch 1
+    lappend released $object
+  }
+}
+puts "SRAM output nets and loads held: [llength $released]"
+
 # Setup first, then hold with its margin into the SRAMs, each ending with the cells legal. A first setup round at a
 # margin of 0.1 ns was taken back whole, as it ended worse than it began, so the margin rises in a second round.
 repair_timing -setup -setup_margin 0.05 -skip_gate_cloning
 repair_timing -setup -setup_margin 0.1 -skip_gate_cloning
+foreach object $released {
+  $object setDoNotTouch 0
+}
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 global_connect
