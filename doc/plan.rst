@@ -500,14 +500,18 @@ so the stitch query leaves out spare cells by name and the scan check counts the
 spare cells and revision cells alone by name, without dont-touch on the registers, which would stop the tree builder.
 
 The islands are placed and fixed at the floorplan, before global placement. The floorplan script finds the
-standard-cell rows by query and adds islands by a greedy cover of the rows until no point of a row lies farther than
-300 um (Manhattan) from an island. At 115 MHz that bounds a fix's new wire to about 0.1 ns. Islands beyond those of
-the cover go to the control region (transport parser and task table) and then to the eMMC side, where fixes are
-likeliest.
+standard-cell rows and blockages by query and hands them to ``scripts/spare_islands.py``, which samples every second row
+at 10 um steps and chooses island places (two whole rows, every 60 sites) so that each sample lies within 300 um
+(Manhattan) of an island's outline, less the sampling steps. A plain greedy cover took 43 islands. Starts from a
+centred square lattice of 600 um pitch, completed greedily, pruned of islands that others make redundant, and then
+pairs of islands merged into one place where one place reaches both pairs' own samples, took 29. At 115 MHz the 300 um
+bound keeps a fix's new wire to about 0.1 ns. Islands beyond those of the cover go to the control region (transport
+parser and task table), two of every three, and then to the eMMC side, each farthest from the islands so far.
 
-The count is set from release 2.0's placed cell area, so that the routed utilization stays at or under 52.0%.
-Release 1.1 adds about 1,210 um2 to release 1.0's routed cells, and every island adds 245 um2, 0.007% of the core.
-Release 2.0 has 30 islands.
+The count is set from release 2.0's placed cell area, so that the routed utilization stays at or under 52.0%. Release
+1.1's routed layout used 51.72% of the core, and every island adds 245 um2, 0.007% of it. With 30 islands, one beyond
+the cover, release 2.0's placed design used 48.5% and its routed layout 51.84%, which leaves about 5,600 um2 to the
+limit. Release 2.0 has 30 islands.
 
 A fix takes the island nearest to the logic it changes. The spare's inputs are cut from ``spare_KK_low`` in metal and
 wired to the logic, and its output is routed to its new loads. The revision bits are moved in the same metal change.
