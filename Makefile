@@ -347,7 +347,7 @@ model:
 # The project's own checks on the routed, sealed and filled layout, then the whole sign-off
 SIGNOFF_ARGS ?=
 signoff: $(LAYOUT).gds clock-check scan-check x-check netlist-bench bsdl-check pinout-check utilization-check \
-  signal-layers
+  signal-layers check-islands
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; $(MAKE) current-density || status=1; \
 	  $(MAKE) power-integrity || status=1; exit $$status
 

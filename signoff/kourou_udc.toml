@@ -255,3 +255,11 @@ build = "make revision-fault-netlist GATE_NETLIST=build/flow/7_eco.v REVISION_FA
 command = "make -o build/flow/7_eco.odb bsdl-check"
 says = "IDCODE bit 28 is 1, expected 0"
 needs = ["build/flow/7_eco.v"]
+
+# Spare-cell islands on the routed layout: island 07's NAND2 input cut from its tie net
+[[fault]]
+name = "island_tie_cut"
+build = "make -o build/flow/7_eco.odb island-fault ISLAND_FAULT_FROM=build/flow/7_eco.odb ISLAND_FAULT_DB=build/flow/7_eco.odb"
+command = "make -o build/flow/7_eco.odb check-islands"
+says = "FAIL spare_07_nand2_0 A is on nothing"
+needs = ["build/flow/7_eco.odb"]
