@@ -339,9 +339,9 @@ also changes its descriptor's length byte and the directory entry in ``usb_descr
 Hand-off views
 ==============
 
-``make views`` builds the views below into ``build/views/1.1`` after the sign-off run, from the routed, sealed and filled
-chip of release 1.1 (``8_eco``, or ``7_eco`` of release 1.0 with ``RELEASE=1.0``), and reads each one back with a
-tool. The README's section Hand-off views lists where each comes from and what its check holds it to.
+``make views`` builds the views below into ``build/views`` after the sign-off run, from the routed, sealed and filled
+chip of release 2.0 (``7_eco``), and reads each one back with a tool. The views of releases 1.0 and 1.1 are built the
+same way in a clone of their release commits (README, section Releases). The README's section Hand-off views lists where each comes from and what its check holds it to.
 
 ==============================  ===========================================================================
 view                            contents
@@ -355,10 +355,10 @@ view                            contents
 ``kourou_udc_CORNER.spef``      the parasitics at each corner, from sign-off's own extraction
 ``constraints/``                the SDC of each mode (``func``, ``shift``, ``mbist``, ``tap``) with the files
                                 that they source as ``constraints/NAME.sdc``, to be read from
-                                ``build/views/1.1``
+                                ``build/views``
 pinout                          *kourou-udc pinout*, generated from the routed DEF by ``make pinout`` and
                                 checked by ``make pinout-check``
-BSDL                            ``doc/bsdl/kourou_udc_1_1.bsd`` (``kourou_udc.bsd`` for release 1.0), written
+BSDL                            ``doc/bsdl/kourou_udc_2_0.bsd`` (one file a release, see Revisions), written
                                 by hand and run against the routed netlist by ``make bsdl-check``
 IR and current density          sign-off's ``ir`` folder, and ``make current-density`` on its currents
 ==============================  ===========================================================================
@@ -372,7 +372,7 @@ Some points matter when the views are used:
 * The 58 port nets run from the bond pad straight into the pad cell's pin, with no wire, so the SPEF has no entry
   for them and the timer reports their drivers as unannotated. Every other net is in the SPEF.
 * The netlist keeps the antenna diodes because the SPEF names their pins. The project's own gate-level runs use
-  ``8_eco.v`` (``7_eco.v`` for release 1.0), the same netlist without the diodes.
+  ``7_eco.v``, the same netlist without the diodes.
 * The fast model takes its SRAM delays at -55 C (see below).
 
 Figures that rest on SRAM models

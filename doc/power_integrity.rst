@@ -202,8 +202,7 @@ Rebuilding the figures
 ----------------------
 
 ``make power-integrity`` rebuilds every figure of run ``power_integrity`` from the committed scripts, the routed DEF
-and sign-off's output (``$(SIGNOFF_OUT)``, by default ``build/signoff/kourou_udc_eco1``, or ``build/signoff/kourou_udc`` with
-``RELEASE=1.0``), so it runs after the sign-off
+and sign-off's output (``$(SIGNOFF_OUT)``, by default ``build/signoff/kourou_udc``), so it runs after the sign-off
 command, and ``make signoff`` calls it. It fails when sign-off's power does not cover exactly the workload window,
 when an SRAM's ``A_MEN`` duty differs from the sum of its ``A_WEN`` and ``A_REN`` duties, when a ``macro_mw`` setting
 falls below its count, when an SRAM's BIST port is enabled in the workload, when a rail's drop at 1.25 times exceeds
