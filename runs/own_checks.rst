@@ -422,3 +422,56 @@ SAMPLE only at their reset values. The BSDL check ran with three simulator threa
 The planted faults leave some parts unexercised in a whole run. The clock check's insertion and skew pass in the
 planted copy, and only its trunk part fails there. The boundary-scan run of the netlist is not planted, and the
 current-density fault judges the sample, not the whole run's currents.
+
+Release 2.0: islands and revision bits
+--------------------------------------
+
+``make check-islands`` holds the spare-cell islands and the revision pairs on a database, the routed ``7_eco`` unless
+``ISLAND_DB`` names another, and ``make check-floorplan`` runs the same script on the placed design in CI. It checks
+the island count against the floorplan script, each island's mix and cell places, that every spare cell is fixed, the
+ties (every spare input on its island's low net, registers' reset on the high net, tie nets driven by the island's
+own cells and loading nothing outside it, spare outputs open), every spare register's clock traced back through the
+tree to its domain's root without a clock gate, the spare registers out of the chain report with their scan pins on
+the low net, the 300 um rule from every placed standard cell's centre to the nearest island outline, and the four
+revision pairs, side by side in one row, fixed, with exactly one loaded cell each and those cells reading 2h. On the
+placed design of release 2.0 it printed::
+
+    spare islands: 30
+    scan flops 9095 in chains, spare registers 60 apart
+    farthest standard cell rebuffer9448, 296.7 um from an island
+    revision bits read 2h
+    floorplan and scan targets met
+
+and on the routed layout ``rebuffer4623`` at 292.9 um, ending ``spare islands and revision pairs met``. It takes
+about a second.
+
+Planted inputs, each on a copy of the database written by ``make island-fault`` or by hand, all failed:
+
+==================================================  ====================================================================
+bad input                                           failure
+==================================================  ====================================================================
+island 07's ``nand2_0`` input A cut from its tie    ``FAIL spare_07_nand2_0 A is on nothing, not spare_07_low`` (the
+net, routed layout (sign-off's fault               sign-off fault ``island_tie_cut``)
+``island_tie_cut``)
+island 07 removed, placed design                    ``FAIL 29 spare islands, the floorplan places 30``, ``FAIL spare_07
+                                                    at 1066.56 362.88 is missing`` and ``FAIL 3350 standard cells
+                                                    farther than 300 um from every island``
+revision bit 0 moved to ``hi_0``                    ``revision bits read 3h, not 2h``
+==================================================  ====================================================================
+
+A spare gate moved one site and unfixed, a wrong cell type or an extra cell in an island, a register reset on the low
+net, an output driving a tie net, a tie net loading a cell outside its island, a dont-touch register, a register
+clock on the other domain's tree or behind a clock gate, a spare named in the chain report, and a revision cell out
+of its row were each planted by hand once and each gave its own ``FAIL`` line.
+
+The revision bits have their own planted fault. ``make revision-fault-netlist`` copies a gate netlist with version
+bit 0 moved from ``lo_0`` to ``hi_0`` (version 3h). On the synthesized netlist of release 2.0 the boundary-scan run
+(``make netlist-bench NETLIST_RUNS=jtag``) failed with ``ERROR ... tb: IDCODE 34b55ffd`` and ``BENCH FAIL: 2 errors
+in test jtag``, and the BSDL run (``make bsdl-check``) with ``IDCODE bit 28 is 1, expected 0`` and ``BSDL CHECK FAIL:
+2 errors``, where both passed on the netlist as written. Sign-off runs both on the routed netlist as the faults
+``revision_bit_jtag`` and ``revision_bit_bsdl``.
+
+Not checked: dont-touch on the spare gates and tie nets (the check holds their masters, places and connections
+instead), and that a revision cell's loads are the IDCODE capture logic, which the boundary-scan runs cover. The
+island mix and cell order are written in the check as in the floorplan script, so a change to one needs the same
+change in the other.
