@@ -167,6 +167,11 @@ reason = "MBIST_CONTROL bits held by the update stage while the sequencer runs, 
 registers = ["u_core.u_msc.u_tx.byte_total*", "u_core.u_msc.u_tx.word_total*", "u_core.u_stat.meta_check*"]
 reason = "synthesis rewrote the next state of the transmit sequencer's IU length registers and of the status ring's sense flags from values that no reachable state gives them; sign-off's register-by-register comparison from matching start states finds 22 of their bits different, while the equivalence check of the placed netlist against the RTL (make equiv) proves them equal"
 
+# Task table registers whose next state synthesis rewrote in release 2.0
+[[retimed]]
+registers = ["u_core.u_task.done*", "u_core.u_task.eligible*", "u_core.u_task.u_din.place_last*"]
+reason = "release 2.0's synthesis rewrote the next state of the task table's done and eligible flags and of the data-in path's place_last from values that no reachable state gives them; sign-off's register-by-register comparison from matching start states finds 34 of their bits different (first whole run closure_2_0a), while the equivalence check of the placed netlist against the RTL (make equiv) proves them equal"
+
 # Lock-up latches where a scan chain passes from one clock tree to another
 [[allow]]
 what = "latch"
