@@ -1,23 +1,23 @@
 name,figure,value
-kourou_udc,bench_bulk_packets_per_microframe,30
-kourou_udc,bench_data_packets_per_microframe,7.62
-kourou_udc,bench_emmc_sectors_per_microframe,8
-kourou_udc,bench_workload_end_ns,4.03473e+06
-kourou_udc,bench_workload_start_ns,3.03473e+06
-kourou_udc,cell_area_um2,1.00296e+06
+kourou_udc,bench_bulk_packets_per_microframe,30.5
+kourou_udc,bench_data_packets_per_microframe,7.75
+kourou_udc,bench_emmc_sectors_per_microframe,7.63
+kourou_udc,bench_workload_end_ns,4.28473e+06
+kourou_udc,bench_workload_start_ns,3.28473e+06
+kourou_udc,cell_area_um2,1.00748e+06
 kourou_udc,core_area_um2,3.52417e+06
 kourou_udc,die_area_um2,6.76e+06
-kourou_udc,excepted_endpoints,3598
+kourou_udc,excepted_endpoints,3602
 kourou_udc,exceptions,37
-kourou_udc,hold_slack_ns,0.041231
+kourou_udc,hold_slack_ns,0.069932
 kourou_udc,max_delays_ns,139.475
 kourou_udc,multicycles,3
 kourou_udc,period_ns,8.695
-kourou_udc,power_mw,39.8162
-kourou_udc,setup_slack_ns,0.071579
-kourou_udc,synth_cells,34269
-kourou_udc,timed_endpoints,105528
-kourou_udc,wire_length_um,4.25332e+06
+kourou_udc,power_mw,39.4085
+kourou_udc,setup_slack_ns,0.091728
+kourou_udc,synth_cells,34264
+kourou_udc,timed_endpoints,105530
+kourou_udc,wire_length_um,4.23496e+06
 kourou_udc_eco1,bench_bulk_packets_per_microframe,30.5
 kourou_udc_eco1,bench_data_packets_per_microframe,7.75
 kourou_udc_eco1,bench_emmc_sectors_per_microframe,7.63
