@@ -228,28 +228,32 @@ Release 2.0
      - serious
      - The clock pin of every spare register is a sink of the free-running tree of its domain, balanced by the tree
        builder.
-     - constraint check of every mode on the placed design; sign-off's early check in CI
+     - constraint check of every mode on the placed design and sign-off's early check, in CI (run ``ci_2_0``);
+       sign-off's constrained and sdc checks in the whole run ``closure_2_0``
    * - S2
      - A fix cannot clock a spare register from a leaf net later. A leaf has up to eight sinks, the fanout limit, with
        its clock pins near the 150 ps slew limit, and it may be gated or of another clock, while a metal-only change
        cannot add a buffer.
      - serious
      - As S1, the spare registers are on the tree from the start.
-     - sign-off's electrical and timing checks on release 2.0; skew over every sink in the clock check
+     - sign-off's electrical (37 of 37), clocks and slack checks in ``closure_2_0``; skew over every sink in the
+       clock check, 0.451 ns; the island check traces each spare register's clock to its domain's root
    * - S3
      - The stitch query takes every ``sg13g2_sdfrbp*`` cell, so the spare registers join the chains, each island a
        clock group of its own with a lock-up latch, and a tied clock cuts every chain through one.
      - serious
      - The stitch query leaves out spare cells by name, and the scan check counts them apart.
-     - scan shift simulation through every chain; floorplan and scan check in CI
+     - scan shift through every chain in ``closure_2_0`` (eight chains of 1,136 and 1,137 flops); the floorplan
+       and island check counts the 60 spare registers apart, in CI and on the routed layout
    * - S4
      - A version bit that changes from 0 to 1 in the IDCODE reset value turns its register into a set flop, as in
        release 1.1, a cell change that a metal-only fix cannot make.
      - serious
      - The version bits reset to a fixed 0h and take the revision nets only at Capture-DR, which IEEE 1149.1 always
        passes before Shift-DR.
-     - planted fault: a netlist copy with bit 0 moved from ``lo_0`` to ``hi_0`` fails the ``jtag`` run and the BSDL
-       run; BSDL run on the final netlist
+     - planted faults ``revision_bit_jtag`` and ``revision_bit_bsdl``: a netlist copy with bit 0 moved from
+       ``lo_0`` to ``hi_0`` reads 34B55FFDh and fails the ``jtag`` run and the BSDL run (``closure_2_0``); BSDL
+       run on the final netlist, 24B55FFDh
    * - S5
      - The utilization check read release 1.0's database for release 1.1 too, so release 1.1's 51.68% was release
        1.0's figure. Release 1.1 adds about 1,210 um2 and 32 islands 7,840 um2 more, about 51.94%, which leaves
@@ -257,7 +261,8 @@ Release 2.0
      - minor
      - The check measures the layout of the release it is run for, and the island count is set from release 2.0's
        placed area.
-     - utilization check on release 2.0's routed layout; release 1.1's figure measured on its own layout
+     - utilization check on release 2.0's routed layout, 51.81% with 30 islands (``closure_2_0``); release 1.1
+       measured on its own layout, 51.72% where 51.68% had been given
 
 The review also found that the tie net of an island, with about 30 loads, does not trip the fanout check, because
 constant pins are exempt, and that 28 to 32 islands can meet the 300 um rule on this floorplan.

@@ -510,8 +510,25 @@ parser and task table), two of every three, and then to the eMMC side, each fart
 
 The count is set from release 2.0's placed cell area, so that the routed utilization stays at or under 52.0%. Release
 1.1's routed layout used 51.72% of the core, and every island adds 245 um2, 0.007% of it. With 30 islands, one beyond
-the cover, release 2.0's placed design used 48.5% and its routed layout 51.84%, which leaves about 5,600 um2 to the
-limit. Release 2.0 has 30 islands.
+the cover, release 2.0's placed design used 48.5% and its routed layout 51.81% (run ``closure_2_0``), which leaves
+about 6,600 um2 to the limit. Release 2.0 has 30 islands. Their lower-left corners in core coordinates, as the floorplan script placed them, are
+below. Island 06 is the one beyond the cover, in the task table's region. The islands in the packet engine's part
+of the USB side (14, 19 and 22) take ``utmi_clk``.
+
+======  ==========  =========  ========  ======  ==========  =========  ========  ======  ==========  =========  ========
+island  x (um)      y (um)     clock     island  x (um)      y (um)     clock     island  x (um)      y (um)     clock
+======  ==========  =========  ========  ======  ==========  =========  ========  ======  ==========  =========  ========
+00      202.56      0.00       core_clk  10      755.04      665.28     core_clk  20      1845.12     1270.08    core_clk
+01      807.36      0.00       core_clk  11      1359.84     665.28     core_clk  21      0.96        1421.28    core_clk
+02      1354.56     60.48      core_clk  12      1845.12     665.28     core_clk  22      461.76      1542.24    utmi_clk
+03      1845.12     60.48      core_clk  13      0.96        846.72     core_clk  23      1066.56     1542.24    core_clk
+04      576.96      241.92     core_clk  14      489.60      967.68     utmi_clk  24      1671.36     1542.24    core_clk
+05      0.96        272.16     core_clk  15      1068.48     967.68     core_clk  25      1066.56     1572.48    core_clk
+06      317.76      302.40     core_clk  16      1626.72     997.92     core_clk  26      173.76      1844.64    core_clk
+07      1066.56     362.88     core_clk  17      980.16      1058.40    core_clk  27      749.76      1844.64    core_clk
+08      1671.36     362.88     core_clk  18      1124.16     1058.40    core_clk  28      1354.56     1844.64    core_clk
+09      288.96      574.56     core_clk  19      288.96      1118.88    utmi_clk  29      1845.12     1844.64    core_clk
+======  ==========  =========  ========  ======  ==========  =========  ========  ======  ==========  =========  ========
 
 A fix takes the island nearest to the logic it changes. The spare's inputs are cut from ``spare_KK_low`` in metal and
 wired to the logic, and its output is routed to its new loads. The revision bits are moved in the same metal change.

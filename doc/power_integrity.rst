@@ -198,6 +198,16 @@ The whole run ``closure_1_1`` ran it on release 1.1's layout, whose workload win
 settings, and IR drop at 1.25 times was 0.180% on VDD (1.556 mV at the workload's power) and 0.139% on VSS, with
 34.7% of the current limit at worst on the same Metal1 rail and no segment or via over its limit.
 
+Release 2.0
+-----------
+
+The whole run ``closure_2_0`` ran it on release 2.0's layout, with the same workload window as release 1.1
+(3,284,731 to 4,284,731 ns). Sign-off's power over it was 39.4 mW, the busiest bank SRAM drew 0.070 mW and the
+busiest context SRAM 0.006 mW, both under their ``macro_mw`` settings, and IR drop at 1.25 times was 0.184% on VDD
+(1.593 mV at the workload's power) and 0.141% on VSS. The worst segment used 20.6% of the current limit, on a
+Metal1 rail, and no segment or via is over its limit. The layout is new, so the worst places moved: release 1.1's
+worst segment (34.7%) was a cell's supply pin drawing 0.043 mA, and release 2.0's draws 0.026 mA.
+
 Rebuilding the figures
 ----------------------
 

@@ -451,8 +451,7 @@ Planted inputs, each on a copy of the database written by ``make island-fault`` 
 bad input                                           failure
 ==================================================  ====================================================================
 island 07's ``nand2_0`` input A cut from its tie    ``FAIL spare_07_nand2_0 A is on nothing, not spare_07_low`` (the
-net, routed layout (sign-off's fault               sign-off fault ``island_tie_cut``)
-``island_tie_cut``)
+net, routed layout                                  sign-off fault ``island_tie_cut``)
 island 07 removed, placed design                    ``FAIL 29 spare islands, the floorplan places 30``, ``FAIL spare_07
                                                     at 1066.56 362.88 is missing`` and ``FAIL 3350 standard cells
                                                     farther than 300 um from every island``

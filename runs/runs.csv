@@ -28,3 +28,13 @@ closure_1_1,signoff.rst,sign-off,0.109,0.000,0.041,,0,1004167,make signoff from 
 ci_1_1,signoff.rst,CI,,,,,,,.ci/run on a clean clone of 67762b0 with an empty HOME; passed in 22 minutes (1322 s) at a load of about 25; mutants 19 minutes; 29 of 30 and 19 of 20
 release_1.1,signoff.rst,sign-off (release),0.109,0.000,0.041,,0,1004167,signoff run --release on the closure_1_1 build at 67762b0; SIGNOFF PASS kourou_udc_eco1 32 passed; extra DRC rules left out as for any release over 10;000 cells; record 21 of 21
 ci_c6e0c89,signoff.rst,CI,,,,,,,.ci/run on a clean clone of c6e0c89 with an empty HOME on an otherwise idle machine; passed in 12 minutes (734 s); mutants 641 s; bench runs 267 s together
+release_2_0_try1,release_2_0.rst,timing ECO,-0.036,-0.036,0.070,,0,1000493,release 2.0's first whole flow with 30 islands; ECO as in release 1.0; sign-off slack and electrical on 7_eco; output emmc_dat[0] missed; tap +0.039; shift +0.468; routed utilization 51.61%
+release_2_0_try2,release_2_0.rst,timing ECO,0.165,0.000,0.070,,0,,pad drivers on c2p nets sized up to buf_4 and a second setup round at 0.1 ns; tap +0.084; shift +0.763; electrical failed on 6 SRAM outputs over 64 fF; routed utilization 51.84%
+release_2_0_try3,release_2_0.rst,timing ECO,-0.022,-0.022,0.070,,0,,pad drivers and one setup round; SRAM read path of bank 5 missed; electrical failed on 7 SRAM outputs
+release_2_0_try4,release_2_0.rst,timing ECO,-0.195,-0.934,0.070,,0,,237 SRAM output loads moved beside their pins; 17 SRAM outputs over 64 fF up to 148.6 fF; dropped
+release_2_0_try5,release_2_0.rst,timing ECO,0.154,0.000,0.070,,0,,as try 2 with the SRAM output nets held through the setup repair; tap +0.088; shift +0.768; 5 SRAM outputs over 64 fF
+release_2_0_try6,release_2_0.rst,timing ECO,0.092,0.000,0.070,,0,1007480,as try 2 with the SRAM output nets and their loads held; func +0.153; tap +0.092; shift +0.618; electrical passed; routed utilization 51.81%
+ci_2_0,signoff.rst,CI,,,,,,,.ci/run on a clean clone of b17068c with an empty HOME beside the whole run closure_2_0; passed in 13 minutes (777 s); mutants 623 s; bench runs 202 s together
+closure_2_0a,release_2_0.rst,sign-off,0.092,0.000,0.070,,0,1007480,make signoff from a clean checkout at b17068c; 7_eco as try 6; every own check passes; SIGNOFF FAIL 28 passed; rtl failed on 34 task-table registers that the equivalence check proves; faults failed on ignore_switch_error because design.json lacked release 1.1's refused-switch runs
+closure_2_0,release_2_0.rst,sign-off,0.092,0.000,0.070,,0,1007480,make signoff from a clean checkout at eb2651f in 99 minutes; SIGNOFF PASS kourou_udc 30 passed; func +0.153; tap +0.092; shift +0.618; hold +0.070; DRC clean with extra rules and density; LVS 26 of 26; power 39.4 mW; IR at 1.25x 0.184% VDD and 0.141% VSS; current density 20.6%; utilization 51.81%; 30 islands; every own check passes
+release_2.0,release_2_0.rst,sign-off (release),0.092,0.000,0.070,,0,1007480,signoff run --release at eb2651f on the closure_2_0a build (same DEF and netlist as closure_2_0); SIGNOFF FAIL 30 passed; only record failed against release 1.0's figures in runs/signoff.csv; to be run again

@@ -1,6 +1,19 @@
 Whole sign-off of the routed chip
 =================================
 
+Release 2.0, run ``closure_2_0``
+--------------------------------
+
+Run ``closure_2_0`` is ``make signoff SIGNOFF_ARGS="--record -j 8"`` from a clean clone of ``eb2651f`` with
+``build/`` empty (99 minutes). It built release 2.0 from synthesis through the timing ECO and the GDS, ran every own
+check, the sign-off command on ``signoff/kourou_udc.toml`` and the current-density and power-integrity checks. The
+last line::
+
+    SIGNOFF PASS kourou_udc: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Its figures went to ``runs/signoff.csv``. The first whole run ``closure_2_0a`` and the release run, which failed on
+its record check alone, are described in ``release_2_0.rst`` with the figures of all three releases.
+
 Release 1.1, run ``closure_1_1``
 --------------------------------
 
