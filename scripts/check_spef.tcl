@@ -44,10 +44,30 @@ proc bond_pad_net {driver} {
   return [expr {[get_name $pad] eq "pad" && [string match sg13g2_IOPad* [get_name [get_property [get_property $pad instance] cell]]]}]
 }
 
+# A spare cell's output and that of the unused cell of a revision pair are left open, so they have no wire to
+# extract. An open output of any other cell fails.
+proc open_output {driver} {
+  set pin [get_pins -quiet $driver]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} {
+    return 0
+  }
+  set owner [get_name [get_property $pin instance]]
+  if {![string match spare_* $owner] && ![string match u_core.u_tap.u_revision.* $owner]} {
+    return 0
+  }
+  # The timer names an unconnected pin's net NULL
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL"} {
+    return 1
+  }
+  return [expr {[llength [get_pins -quiet -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0}]
+}
+
 set section ""
 set unannotated -1
 set partial -1
 set bond_pad_drivers 0
+set open_outputs 0
 foreach line [split $report \n] {
   if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
     set unannotated $count
@@ -58,6 +78,8 @@ foreach line [split $report \n] {
   } elseif {[regexp {^ (\S+)$} $line -> driver] && $section eq "full"} {
     if {[bond_pad_net $driver]} {
       incr bond_pad_drivers
+    } elseif {[open_output $driver]} {
+      incr open_outputs
     } else {
       lappend faults "no parasitics on the net of $driver"
     }
@@ -73,7 +95,7 @@ if {$unannotated < 0 || $partial < 0} {
 
 set nets [llength [get_nets *]]
 puts "$corner: [file tail $::env(VIEW_SPEF)] on [file tail $::env(VIEW_NETLIST)], $nets nets"
-puts "drivers without parasitics: $unannotated, all on bond pad nets: $bond_pad_drivers; in part: $partial"
+puts "drivers without parasitics: $unannotated, on bond pad nets: $bond_pad_drivers, open outputs: $open_outputs; in part: $partial"
 if {[llength $faults] > 0} {
   foreach fault [lrange $faults 0 19] {
     puts "fault: $fault"
