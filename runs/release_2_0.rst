@@ -79,9 +79,28 @@ and the repair works behind them.
 
 The shift slack falls short of release 1.0's +1.120 ns. Its path is the boundary register's sample of ``utmi_data[4]``
 in scan mode (``set_max_delay 20.695``), which runs through six delay cells (3.7 ns in try 6) that the hold repair
-puts on the pad's core-side net for the PHY registers' functional hold. The delay sits ahead of the branch to the
-boundary register, so the sample pays it too. In release 1.0 that net drove an inverter directly, with no delay cell
-ahead of the branch.
+put on the pad's core-side net. The delay sits ahead of the branch to the boundary register, so the sample pays it
+too. In release 1.0 that net drove an inverter directly, with no delay cell ahead of the branch.
+
+A probe, ``shift_probe``, tested whether the shift slack could be won back by moving the boundary samples ahead of
+that delay. On a copy of ``closure_2_0``'s ``6_final`` with its sign-off parasitics, a step in the timing ECO moved
+each boundary sample gate behind a delay cell of its pad's buffer chain to the last net of the same polarity ahead of
+the first delay cell (15 samples; ``utmi_rxvalidh`` had no such net), and the ECO then ran as in try 6.
+``signoff run --only parasitics,timing`` on the result gave:
+
+======================  ========  =======  =======  ======
+probe                   func      tap      shift    hold
+======================  ========  =======  =======  ======
+try 6 (release 2.0)     +0.153    +0.092   +0.618   +0.070
+samples moved           +0.075    +0.103   +0.919   +0.070
+======================  ========  =======  =======  ======
+
+Once moved, the sample of ``utmi_data[4]`` missed its TAP-mode hold by 0.68 ns at the fast corner (the pad's input is
+held 0 ns after TCK, and TCK reaches ``shift_stage[69]`` 0.87 ns after the TCK port there), and the hold repair gave the
+branch seven delay cells of its own, 3.85 ns at the slow corner. So the shift slack is bounded by the boundary
+register's own TAP-mode hold as much as by the shared delay: the probe gained 0.30 ns and still fell short of
++1.120 ns, while the repair's different course left the functional setup slack at +0.075 ns, half of try 6's. The
+flow was not changed, and release 2.0 keeps try 6's layout.
 
 Whole runs
 ----------
