@@ -130,8 +130,16 @@ check passed 14 of 14, the island and both revision-bit faults among them. The r
 --release``) ran beside it on the first whole run's build, whose DEF and netlist are the same and whose GDS differs
 only in 351 timestamp records. It ended ``SIGNOFF FAIL kourou_udc (not signed off): 30 passed; failed: record``,
 because ``runs/signoff.csv`` still held release 1.0's figures (workload from 3.0347 ms, 8 eMMC sectors a
-microframe, 3,598 excepted endpoints, where release 2.0 gives 3.2847 ms, 7.63 and 3,602). The record now holds
-``closure_2_0``'s figures, and the release run has to be made again (``signoff/pending``).
+microframe, 3,598 excepted endpoints, where release 2.0 gives 3.2847 ms, 7.63 and 3,602).
+
+The record then took ``closure_2_0``'s figures (commit ``976e785``), and the release run ``release_2_0``
+(``signoff run signoff/kourou_udc.toml --release -j 8 --out build/release``) ran on ``closure_2_0``'s own build, in a
+checkout of ``d0d802a`` whose changes after ``eb2651f`` are records and documents only. In 68 minutes it ended::
+
+    SIGNOFF PASS kourou_udc: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its record check found the 21 figures of ``closure_2_0`` again. Its DRC left out the kit's extra rules, as a release
+of over 10,000 cells does; the whole run ``closure_2_0`` had run them and found the GDS clean.
 
 ==============================  =============  =============  =============
 figure                          release 1.0    release 1.1    release 2.0
@@ -153,5 +161,17 @@ the check read ``build/flow/7_eco.odb`` for either release. The clock tree is re
 1,486 um, where release 1.1's was 748 um, because placement put the boundary register's sample gate on that net
 590 um farther north.
 
-Not done: the release run on a whole run's build with the new record, the views (``make views``) of release 2.0, and a
-rebuild of releases 1.0 and 1.1 from their release commits in this round (each was rebuilt last by ``closure_1_1``).
+Views
+-----
+
+``make views`` (run ``views_2_0``) then built release 2.0's hand-off views on ``closure_2_0``'s build and read each
+one back: the sealed and filled GDS (2,600 um square, fill on seven layers), the LEF abstract (58 signal pins, 4
+supply pins, 80 pin shapes on TopMetal2), the netlist, and Liberty and SPEF at the slow, typical and fast corners,
+each corner's Liberty written in a session of its own (255 arc sets each; the first entry of ``emmc_clk``'s rise
+delay table is 2.33, 3.48 and 5.79 ns from fast to slow). The SPEF check first failed at all three corners: the 390 outputs of the
+spare cells and the 4 of the unused revision cells are open, so they have no wire to extract. The check now counts
+an open output of a spare or revision cell apart and fails any other (commit ``460e6e1``), and it passed with 394 such
+outputs and 83 bond pad nets at each corner.
+
+Not done: a rebuild of releases 1.0 and 1.1 from their release commits in this round (each was rebuilt last by
+``closure_1_1``).

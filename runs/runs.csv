@@ -37,6 +37,8 @@ release_2_0_try6,release_2_0.rst,timing ECO,0.092,0.000,0.070,,0,1007480,as try 
 ci_2_0,signoff.rst,CI,,,,,,,.ci/run on a clean clone of b17068c with an empty HOME beside the whole run closure_2_0; passed in 13 minutes (777 s); mutants 623 s; bench runs 202 s together
 closure_2_0a,release_2_0.rst,sign-off,0.092,0.000,0.070,,0,1007480,make signoff from a clean checkout at b17068c; 7_eco as try 6; every own check passes; SIGNOFF FAIL 28 passed; rtl failed on 34 task-table registers that the equivalence check proves; faults failed on ignore_switch_error because design.json lacked release 1.1's refused-switch runs
 closure_2_0,release_2_0.rst,sign-off,0.092,0.000,0.070,,0,1007480,make signoff from a clean checkout at eb2651f in 99 minutes; SIGNOFF PASS kourou_udc 30 passed; func +0.153; tap +0.092; shift +0.618; hold +0.070; DRC clean with extra rules and density; LVS 26 of 26; power 39.4 mW; IR at 1.25x 0.184% VDD and 0.141% VSS; current density 20.6%; utilization 51.81%; 30 islands; every own check passes
-release_2.0,release_2_0.rst,sign-off (release),0.092,0.000,0.070,,0,1007480,signoff run --release at eb2651f on the closure_2_0a build (same DEF and netlist as closure_2_0); SIGNOFF FAIL 30 passed; only record failed against release 1.0's figures in runs/signoff.csv; to be run again
+release_2_0_first,release_2_0.rst,sign-off (release),0.092,0.000,0.070,,0,1007480,signoff run --release at eb2651f on the closure_2_0a build (same DEF and netlist as closure_2_0); SIGNOFF FAIL 30 passed; only record failed against release 1.0's figures in runs/signoff.csv; to be run again
 ci_eb2651f,signoff.rst,CI,,,,,,,.ci/run on a clean clone of eb2651f with an empty HOME on an otherwise idle machine; passed in 9 minutes (555 s); mutants 444 s; with release 1.1's four refused-switch runs back in the bench
 shift_probe,release_2_0.rst,timing ECO,0.075,0.000,0.070,,,,probe on a copy of closure_2_0's 6_final: 15 boundary samples moved ahead of the hold delay of their pad chains before the ECO as in try 6; sign-off parasitics and timing only; func +0.075; tap +0.103; shift +0.919; the moved samples took 3.85 ns of their own for TAP-mode hold; not taken
+release_2_0,release_2_0.rst,sign-off (release),0.092,0.000,0.070,,0,1007480,signoff run --release -j 8 on the closure_2_0 build in a checkout of d0d802a (records and documents changed after eb2651f) in 68 minutes; SIGNOFF PASS kourou_udc 31 passed; record found the 21 figures of closure_2_0; DRC without the extra rules as for any release over 10000 cells
+views_2_0,release_2_0.rst,views,,,,,,,make views on the closure_2_0 build: GDS; LEF; netlist; Liberty and SPEF at three corners each written in a session of its own; every read-back check passes; the SPEF check counts 394 open outputs of spare and unused revision cells

@@ -11,7 +11,15 @@ last line::
 
     SIGNOFF PASS kourou_udc: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-Its figures went to ``runs/signoff.csv``. The first whole run ``closure_2_0a`` and the release run, which failed on
+Its figures went to ``runs/signoff.csv`` (commit ``976e785``). The release run ``release_2_0`` (``signoff run
+signoff/kourou_udc.toml --release -j 8 --out build/release``) then ran on the same build, in a checkout of ``d0d802a``,
+whose changes after ``eb2651f`` are records and documents only (68 minutes). Its last line::
+
+    SIGNOFF PASS kourou_udc: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its DRC leaves out the kit's extra rules, as a release of over 10,000 cells does, and its record check found the 21
+figures of ``closure_2_0`` again. ``make views`` then built release 2.0's hand-off views on the same build and read
+each one back (``release_2_0.rst``). The first whole run ``closure_2_0a`` and the first release run, which failed on
 its record check alone, are described in ``release_2_0.rst`` with the figures of all three releases.
 
 Release 1.1, run ``closure_1_1``
