@@ -333,6 +333,12 @@ own_views_spef_nets            the slow SPEF cut before its 44,000th net        
                                (``VIEW_SPEF_DIR=``), through ``make``             ``SPEF CHECK FAIL``, exit 2
 own_views_spef_netlist         ``7_eco.v``, which has no antenna diodes, in       2,002 pins and nodes not found,
                                place of the view's netlist                        ``SPEF CHECK FAIL``
+own_views_spef_open_output     release 2.0's view netlist with the output of      ``no parasitics on the net of
+                               ``load_slew10934`` left open, typical SPEF         load_slew10934/X`` and three
+                                                                                  read warnings, not counted among
+                                                                                  the 394 open outputs of spare
+                                                                                  and revision cells, ``SPEF CHECK
+                                                                                  FAIL``
 own_views_lef_outline          ``SIZE 2600 BY 2500`` and ``jtag_tdo`` taken out   two faults, ``LEF CHECK FAIL``
                                in a copy of the LEF
 own_views_liberty_direction    ``utmi_reset`` made an input in a copy of the      one fault, ``LIBERTY CHECK FAIL``
