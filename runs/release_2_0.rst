@@ -173,5 +173,6 @@ spare cells and the 4 of the unused revision cells are open, so they have no wir
 an open output of a spare or revision cell apart and fails any other (commit ``460e6e1``), and it passed with 394 such
 outputs and 83 bond pad nets at each corner.
 
-Not done: a rebuild of releases 1.0 and 1.1 from their release commits in this round (each was rebuilt last by
-``closure_1_1``).
+Releases 1.0 and 1.1 were rebuilt from release 1.1's commit by run ``rebuild_1_1`` (``signoff.rst``): release
+1.0's layout equalled its checksums, and release 1.1 passed every check but the record, whose row that commit lacks;
+its figures equal the committed record. Release 1.0's own sign-off was not run again in this round.

@@ -22,6 +22,23 @@ figures of ``closure_2_0`` again. ``make views`` then built release 2.0's hand-o
 each one back (``release_2_0.rst``). The first whole run ``closure_2_0a`` and the first release run, which failed on
 its record check alone, are described in ``release_2_0.rst`` with the figures of all three releases.
 
+Release 1.1 rebuilt, run ``rebuild_1_1``
+----------------------------------------
+
+Run ``rebuild_1_1`` is ``make signoff SIGNOFF_ARGS="-j 8"`` in a clean clone of release 1.1's commit ``67762b0``
+with ``build/`` empty (95 minutes, beside no other run). It rebuilt release 1.0 from synthesis through its timing ECO,
+found its ``7_eco`` database, DEF, netlist and constraints equal to their checksums, made release 1.1 by the functional
+ECO, and ran every own check on it (clock, scan, X, netlist MBIST and JTAG, BSDL, pinout, utilization, signal layers,
+current density, power integrity), all passing. Sign-off ended::
+
+    SIGNOFF FAIL kourou_udc_eco1 (not signed off): 31 passed; failed: record; not applicable: rebuilt, levels
+
+The record check failed because the clone's ``runs/signoff.csv`` has no row for ``kourou_udc_eco1``: release 1.1's
+record was committed after its release commit (``8f234cf``). The run's 19 recorded figures equal that record, among
+them setup +0.108908 ns, hold +0.041231 ns, 34,332 cells, 1,004,167 um2 of cells and 39.489 mW. The README's
+section Releases now gives the rebuild as ``make signoff SIGNOFF_ARGS="--record -j 8"``, with the record compared
+against the committed one.
+
 Release 1.1, run ``closure_1_1``
 --------------------------------
 
