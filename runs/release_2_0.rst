@@ -175,4 +175,5 @@ outputs and 83 bond pad nets at each corner.
 
 Releases 1.0 and 1.1 were rebuilt from release 1.1's commit by run ``rebuild_1_1`` (``signoff.rst``): release
 1.0's layout equalled its checksums, and release 1.1 passed every check but the record, whose row that commit lacks;
-its figures equal the committed record. Release 1.0's own sign-off was not run again in this round.
+its figures equal the committed record, and with that record the release bars passed on the rebuilt 1.1. Release
+1.0's own sign-off was not run again in this round.

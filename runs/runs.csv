@@ -43,3 +43,4 @@ shift_probe,release_2_0.rst,timing ECO,0.075,0.000,0.070,,,,probe on a copy of c
 release_2_0,release_2_0.rst,sign-off (release),0.092,0.000,0.070,,0,1007480,signoff run --release -j 8 on the closure_2_0 build in a checkout of d0d802a (records and documents changed after eb2651f) in 68 minutes; SIGNOFF PASS kourou_udc 31 passed; record found the 21 figures of closure_2_0; DRC without the extra rules as for any release over 10000 cells
 views_2_0,release_2_0.rst,views,,,,,,,make views on the closure_2_0 build: GDS; LEF; netlist; Liberty and SPEF at three corners each written in a session of its own; every read-back check passes; the SPEF check counts 394 open outputs of spare and unused revision cells
 rebuild_1_1,signoff.rst,sign-off,0.109,0.000,0.041,,0,1004167,make signoff SIGNOFF_ARGS=-j 8 in a clean clone of 67762b0 in 95 minutes; release 1.0 rebuilt to its checksums; release 1.1 made by the functional ECO; every own check passes; SIGNOFF FAIL kourou_udc_eco1 31 passed; only record failed as the clone has no kourou_udc_eco1 row; its 19 figures equal the committed record
+rebuild_1_1_release,signoff.rst,sign-off (release),0.109,0.000,0.041,,0,1004167,signoff run --release -j 8 on the rebuild_1_1 build with runs/signoff.csv from 8f234cf in 67 minutes; SIGNOFF PASS kourou_udc_eco1 32 passed

@@ -39,6 +39,12 @@ them setup +0.108908 ns, hold +0.041231 ns, 34,332 cells, 1,004,167 um2 of cells
 section Releases now gives the rebuild as ``make signoff SIGNOFF_ARGS="--record -j 8"``, with the record compared
 against the committed one.
 
+With ``runs/signoff.csv`` taken from ``8f234cf`` into the clone, the release run ``rebuild_1_1_release``
+(``signoff run signoff/kourou_udc_eco1.toml --release -j 8 --out build/release/1.1``, 67 minutes) on the same build
+ended::
+
+    SIGNOFF PASS kourou_udc_eco1: 32 passed; not applicable: rebuilt, levels
+
 Release 1.1, run ``closure_1_1``
 --------------------------------
 
