@@ -644,9 +644,12 @@ time-out or a response with a bad start, index, CRC or end bit, and on a data er
 sequence in state 7 until the next chip reset and adds one to the eMMC error count.
 
 A device reports a refused CMD6 in the status of the next command, not in the R1b of the CMD6 itself (JEDEC e-MMC 5.1,
-section Device status). Every CMD6 is therefore followed, once its busy has ended, by CMD13 with RCA 1, and SWITCH_ERROR
-(bit 7) in that status fails the switch's step as a bad response would. The other card status bits of the CMD13, and
-those of every other response in this table, are not checked. The CMD13 after HS_TIMING still runs at 399 kHz with
+section Device status). Every CMD6 is therefore followed, once its busy has ended, by CMD13 with RCA 1. That status
+fails the switch's step as a bad response would when SWITCH_ERROR (bit 7) is set, or any bit of the error mask that the
+command queue applies to its own responses (E4380000h: bits 31, 30, 29, 26, 21, 20 and 19, among them ERROR and
+CC_ERROR). The read clears these bits in the device, so they are judged in this response or not at all. Other status
+bits (EXCEPTION_EVENT, for example) do not fail the step, and the card status of every other response in this table is
+not checked. Release 2.0 checked SWITCH_ERROR alone; release 2.1 adds the mask. The CMD13 after HS_TIMING still runs at 399 kHz with
 CMD open drain, because a device that refused HS_TIMING keeps backward-compatible timing, which allows 26 MHz at most.
 The clock moves to 28.75 MHz only once that status is good.
 
@@ -708,7 +711,7 @@ The clock moves to 28.75 MHz only once that status is good.
      - CMD13
      - 00010000h
      - R1
-     - status of step 9, at 399 kHz. Then the clock moves to 28.75 MHz at the next falling edge
+     - status of step 9 (SWITCH_ERROR and the mask E4380000h fail it), at 399 kHz. Then the clock moves to 28.75 MHz at the next falling edge
    * - 11
      - CMD6
      - 03B70200h
@@ -718,7 +721,7 @@ The clock moves to 28.75 MHz only once that status is good.
      - CMD13
      - 00010000h
      - R1
-     - status of step 11
+     - status of step 11 (SWITCH_ERROR and the mask E4380000h fail it)
    * - 13
      - CMD8
      - 00000000h
@@ -733,7 +736,7 @@ The clock moves to 28.75 MHz only once that status is good.
      - CMD13
      - 00010000h
      - R1
-     - status of step 14, only after step 14. The bus moves to 8-bit DDR once it is good
+     - status of step 14 (SWITCH_ERROR and the mask E4380000h fail it), only after step 14. The bus moves to 8-bit DDR once it is good
    * - 16
      - CMD6
      - 030F0100h
@@ -743,12 +746,13 @@ The clock moves to 28.75 MHz only once that status is good.
      - CMD13
      - 00010000h
      - R1
-     - status of step 16, only after step 16. Then state 3
+     - status of step 16 (SWITCH_ERROR and the mask E4380000h fail it), only after step 16. Then state 3
 
 SEC_COUNT is not read. Without step 14 the bus stays 8-bit SDR. Without step 16 no command is served (see Open points).
 The CMD line is open drain up to step 10 and push-pull from the clock switch on.
 
-A device that refuses a switch, or fails any other step, leaves the chip in state 7 with the eMMC error count at 1.
+A device that refuses a switch, reports an error of the mask in the status after it, or fails any other step, leaves
+the chip in state 7 with the eMMC error count at 1.
 The USB side still enumerates and answers control requests, and READ and WRITE commands are taken and never completed,
 as for a device that is not identified (see Open points).
 
@@ -836,7 +840,7 @@ instruction      opcode  data register                length  effect
 ===============  ======  ===========================  ======  =====================================================
 EXTEST           00000   boundary                     103     the boundary update stage drives every output and
                                                               enable
-IDCODE           00001   device identification        32      reads 24B55FFDh
+IDCODE           00001   device identification        32      reads 34B55FFDh
 SAMPLE/PRELOAD   00010   boundary                     103     pins captured, update stage loaded, function kept
 CLAMP            00011   bypass                       1       the update stage drives the pads, as in EXTEST
 SCAN_MODE        01000   bypass                       1       test mode (see Scan mode). Private
@@ -845,9 +849,10 @@ MBIST_STATUS     01010   MBIST status                 13      memory BIST result
 BYPASS           11111   bypass                       1       every other opcode selects it too
 ===============  ======  ===========================  ======  =====================================================
 
-The IDCODE is version 2h, part number 4B55h, manufacturer field 7FEh and bit 0 set. The version bits of the shift
+The IDCODE is version 3h, part number 4B55h, manufacturer field 7FEh and bit 0 set. The version bits of the shift
 register reset to 0h and take the chip's revision bits at Capture-DR, which always comes before Shift-DR, so a scan
-never shifts out the 0h. Release 1.0 reads version 0h (04B55FFDh) and release 1.1 version 1h (14B55FFDh), as
+never shifts out the 0h. Release 1.0 reads version 0h (04B55FFDh), release 1.1 version 1h (14B55FFDh) and release 2.0
+version 2h (24B55FFDh), as
 *kourou-udc integration notes* list in section Revisions. The manufacturer field is a placeholder that the owner's
 JEP106 code replaces before release.
 
@@ -1064,8 +1069,6 @@ The sources leave these points open. Each needs a decision before the behaviour 
 * While the eMMC device is not identified, has failed identification (state 7) or runs without command queuing
   (state 6), READ and WRITE commands are taken and never completed. Only an abort (task management, bus reset,
   SET_CONFIGURATION, SET_INTERFACE) or a Mass Storage Reset ends them.
-* The status that the CMD13 after each switch reads is checked for SWITCH_ERROR alone. A device error reported there
-  in another bit (ERROR or CC_ERROR) is not acted on, and the read clears it.
 * ``cmdq_enable`` and ``ddr_enable`` act only at identification, which follows the chip reset that also sets them to
   1, so a vendor write reaches identification only in the short time before its EXT_CSD step. Nothing runs the
   identification again.
