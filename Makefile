@@ -101,12 +101,29 @@ eco: $(FLOW_DIR)/7_eco.odb
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb $(ECO_SPEF) flow/eco.tcl flow/scenes.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
 	$(PNR) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/7_eco.log
 
-# The chip that the own checks, the views and sign-off read
-LAYOUT := $(FLOW_DIR)/7_eco
-SIGNOFF_CONFIG := signoff/kourou_udc.toml
-BSDL ?= doc/bsdl/kourou_udc_2_0.bsd
-SIGNOFF_OUT ?= build/signoff/kourou_udc
+# The chip that the own checks, the views and sign-off read: release 2.1, release 2.0's routed chip after the
+# metal-only fix, unless RELEASE=2.0 is given
+RELEASE ?= 2.1
 ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ifeq ($(RELEASE),2.0)
+  LAYOUT := $(FLOW_DIR)/7_eco
+  SIGNOFF_CONFIG := signoff/kourou_udc.toml
+  SOURCES_READY :=
+  SOURCE_ROOT :=
+  BSDL ?= doc/bsdl/kourou_udc_2_0.bsd
+  REVISION_FAULT_BIT := 0
+else ifeq ($(RELEASE),2.1)
+  LAYOUT := $(ECO_DIR)/8_eco
+  SIGNOFF_CONFIG := signoff/kourou_udc_eco2.toml
+  SOURCES_READY := $(ECO_SRC)/applied
+  SOURCE_ROOT := $(ECO_SRC)/
+  BSDL ?= doc/bsdl/kourou_udc_2_1.bsd
+  REVISION_FAULT_BIT := 2
+else
+  $(error RELEASE is 2.0 or 2.1, not $(RELEASE))
+endif
+SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # GDS with the kit's cell layouts, seal ring and fill
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -126,13 +143,15 @@ clock-check: $(LAYOUT).odb scripts/clock_check.tcl scripts/clock_trunk.py
 	python3 scripts/clock_trunk.py $(TECH_LEF) $(LAYOUT).def 2>&1 | tee $(OWN_DIR)/clock_trunk.log
 
 # The project's own checks on the routed design, with their logs in build/owncheck
-OWN_DIR := build/owncheck
+OWN_DIR := build/owncheck/$(RELEASE)
 KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS := $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT_VIEWS)/sg13g2_io/verilog/sg13g2_io.v $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CHECK_RTL = $(addprefix $(SOURCE_ROOT),$(RTL_FILES))
+CHECK_BENCH = $(addprefix $(SOURCE_ROOT),$(BENCH_FILES))
 GATE_NETLIST ?= $(LAYOUT).v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 NETLIST_RUNS := mbist jtag
@@ -147,19 +166,19 @@ scan-check: $(GATE_NETLIST) $(SCAN_CHAINS) tests/scan_shift_tb.sv tb/jtag_driver
 	grep -q '^SCAN PASS' $(OWN_DIR)/scan_check.log
 
 # No pad drive or enable unknown once reset has acted, from X, on the RTL and on the routed netlist
-x-check: $(GATE_NETLIST) tests/x_check_tb.sv
+x-check: $(SOURCES_READY) $(GATE_NETLIST) tests/x_check_tb.sv
 	mkdir -p $(OWN_DIR)
-	$(call SIM_RTL,x_check_tb,$(CELL_MODELS) $(RTL_FILES) tests/x_check_tb.sv $(X_CHECK_ARGS)) 2>&1 | tee $(OWN_DIR)/x_check_rtl.log
+	$(call SIM_RTL,x_check_tb,$(CELL_MODELS) $(CHECK_RTL) tests/x_check_tb.sv $(X_CHECK_ARGS)) 2>&1 | tee $(OWN_DIR)/x_check_rtl.log
 	grep -q '^X CHECK PASS' $(OWN_DIR)/x_check_rtl.log
 	$(call SIM_GATES,x_check_tb,$(CELL_MODELS) $(GATE_NETLIST) tests/x_check_tb.sv $(X_CHECK_ARGS)) 2>&1 \
 	  | tee $(OWN_DIR)/x_check_netlist.log
 	grep -q '^X CHECK PASS' $(OWN_DIR)/x_check_netlist.log
 
 # The testbench's memory BIST and boundary-scan runs on the routed netlist, at zero delay
-netlist-bench: $(GATE_NETLIST)
+netlist-bench: $(GATE_NETLIST) $(SOURCES_READY)
 	mkdir -p $(OWN_DIR)
 	for test in $(NETLIST_RUNS); do \
-	  $(call SIM_GATES,kourou_udc_tb,$(CELL_MODELS) $(GATE_NETLIST) $(BENCH_FILES) +test=$$test +period_ns=8.695) 2>&1 \
+	  $(call SIM_GATES,kourou_udc_tb,$(CELL_MODELS) $(GATE_NETLIST) $(CHECK_BENCH) +test=$$test +period_ns=8.695) 2>&1 \
 	    | tee $(OWN_DIR)/netlist_$$test.log; \
 	  grep -q '^BENCH PASS' $(OWN_DIR)/netlist_$$test.log; \
 	  if grep -q 'BENCH FAIL' $(OWN_DIR)/netlist_$$test.log; then exit 1; fi; \
@@ -232,7 +251,7 @@ current-density: scripts/current_density.py
 # and SPEF at each corner and the constraints of every mode, each read back by a tool. The SPEF files are sign-off's
 # own extraction of $(LAYOUT), so the views follow the sign-off run.
 .PHONY: views
-VIEWS_DIR := build/views
+VIEWS_DIR := build/views/$(RELEASE)
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 VIEW_NETLIST := $(VIEWS_DIR)/kourou_udc.v
@@ -307,7 +326,7 @@ current-sample:
 # runs after the sign-off command. The grid is solved by OpenROAD, which sign-off runs, because the router's own solver
 # lumps the Metal1 rails into far fewer segments and its figures cannot be set beside sign-off's.
 .PHONY: power-integrity
-POWER_DIR := build/power_integrity
+POWER_DIR := build/power_integrity/$(RELEASE)
 SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 PAD_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(BOND_LEF)
 power-integrity: scripts/power_integrity.py scripts/ir_drop.tcl scripts/current_density.py $(SIGNOFF_CONFIG)
@@ -333,7 +352,7 @@ layout-picture: $(LAYOUT).odb scripts/picture.tcl
 	PICTURE_DEF=$(LAYOUT).def PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl
 
 # Sign-off's lock, design, testbench, mutant and coverage checks; items listed in signoff/pending leave it open, not failed
-bench:
+bench: $(SOURCES_READY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # Continuous integration: the bench checks, then the flow through placement with its constraint check in every mode,
@@ -344,17 +363,19 @@ ci: bench detail constraints equiv early check-floorplan
 model:
 	$(MAKE) -C model
 
-# The project's own checks on the routed, sealed and filled layout, then the whole sign-off
+# The project's own checks on the routed, sealed and filled layout, then the whole sign-off. Release 2.1 adds release
+# 2.0's checksums, the changed masks, the equivalence proof against the patched RTL and the counts of its changes.
 SIGNOFF_ARGS ?=
-signoff: $(LAYOUT).gds clock-check scan-check x-check netlist-bench bsdl-check pinout-check utilization-check \
-  signal-layers check-islands
+FIX_CHECKS := $(if $(filter 2.1,$(RELEASE)),release-2.0-check mask-changes eco-equiv eco-counts)
+signoff: $(LAYOUT).gds $(FIX_CHECKS) clock-check scan-check x-check netlist-bench bsdl-check pinout-check \
+  utilization-check signal-layers check-islands
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; $(MAKE) current-density || status=1; \
 	  $(MAKE) power-integrity || status=1; exit $$status
 
 # The release bars on the same build, after make signoff
 .PHONY: release
 release:
-	signoff run $(SIGNOFF_CONFIG) --release --out build/release
+	signoff run $(SIGNOFF_CONFIG) --release --out build/release/$(RELEASE)
 
 versions:
 	$(TOOL_VERSIONS)
@@ -362,18 +383,18 @@ versions:
 clean:
 	rm -rf $(FLOW_DIR)
 
-# Functional ECO on a released chip, as release 1.1 was made from release 1.0
+# Release 2.1: the metal-only fix on release 2.0's routed chip
 #
-# The released routed chip takes the patched RTL's changed logic as new cells, placed and routed among the locked
-# old ones. A fix names its start database, its patches to rtl/ and tb/, and its own sign-off configuration, whose
-# files lie in $(ECO_DIR); the stages read the patched sources of $(ECO_SRC) and write $(ECO_DIR).
-ECO_START ?= $(FLOW_DIR)/7_eco
+# Release 2.0 is rebuilt from the frozen sources and held to the checksums of its signed-off build (closure_2_0) before
+# anything else: its routed database, DEF, netlist and constraints, and its GDS geometry layer by layer. The patched RTL
+# is synthesized to find the changed logic and for the equivalence proof. The change then goes onto a spare cell in
+# the netlist, its new branches are routed in a scratch session with every other shape held, and they are spliced into
+# the database. No cell is added, removed, resized or moved.
+ECO_START := $(FLOW_DIR)/7_eco
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_SIGNOFF ?= signoff/kourou_udc_fix.toml
-ECO_EXCEPTIONS ?= signoff/kourou_udc_fix.frozen.toml
 ECO_LAYOUT := $(ECO_DIR)/8_eco
-ECO_SRC := $(ECO_DIR)/src
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+SPARES_USED := $(ECO_DIR)/spares_used.txt
 
 # The RTL and testbench with the fix's patches applied, in a copy
 .PHONY: eco-sources
@@ -401,50 +422,40 @@ $(ECO_DIR)/points/points.txt: $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v tools/e
 	tools/eco_points.sh $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_DIR)/points $(ECO_SRC)/rtl 2>&1 \
 	  | tee $(ECO_DIR)/points.log
 
-# Edit list: the changed points' cones from the patched synthesis, bounded by the layout's registers, macros and pads
-ECO_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(IO_LEF) \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
-$(ECO_DIR)/8_1_patch.edits: $(ECO_DIR)/points/points.txt $(ECO_DIR)/1_synth.v $(ECO_START).v scripts/eco_cones.py
-	python3 scripts/eco_cones.py $(ECO_DIR)/points/points.txt $(ECO_DIR)/1_synth.v $(ECO_START).v $@ \
-	  $(addprefix --lef ,$(ECO_LEFS)) --pad-ring $(ECO_SRC)/rtl/pad_ring.sv 2>&1 | tee $(ECO_DIR)/8_1_patch_edits.log
+# Release 2.0's routed chip, rebuilt, against the checksums of its signed-off build
+RELEASE_2_0_CHECKED := $(FLOW_DIR)/release_2_0.checked
+.PHONY: release-2.0-check
+release-2.0-check: $(RELEASE_2_0_CHECKED)
+$(RELEASE_2_0_CHECKED): $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.gds eco/release_2_0.sha256 eco/release_2_0_gds.sha256 \
+  scripts/gds_layers.py
+	rm -f $@
+	cd $(FLOW_DIR) && sha256sum --check $(CURDIR)/eco/release_2_0.sha256
+	python3 scripts/gds_layers.py compare $(FLOW_DIR)/7_eco.gds eco/release_2_0_gds.sha256 2>&1 \
+	  | tee $(FLOW_DIR)/release_2_0_gds.log
+	touch $@
 
-# New cells and nets in the released database, the old cones swept
-.PHONY: eco-patch
-eco-patch: $(ECO_DIR)/8_1_patch.odb
-$(ECO_DIR)/8_1_patch.odb: $(ECO_START).odb $(ECO_DIR)/8_1_patch.edits flow/patch.tcl $(FLOW_SCRIPTS)
-	ECO_DIR=$(ECO_DIR) $(PNR) flow/patch.tcl 2>&1 | tee $(ECO_DIR)/8_1_patch.log
-
-# The new cells placed with every old cell locked, and buffers where a register output passes the fanout limit
-.PHONY: eco-place
-eco-place: $(ECO_DIR)/8_2_place.odb
-$(ECO_DIR)/8_2_place.odb: $(ECO_DIR)/8_1_patch.odb flow/patch_place.tcl flow/patch_lock.tcl $(FLOW_SCRIPTS)
-	ECO_DIR=$(ECO_DIR) $(PNR) flow/patch_place.tcl 2>&1 | tee $(ECO_DIR)/8_2_place.log
-
-# The router over the nets whose pins changed, with antenna repair
-.PHONY: eco-route
-eco-route: $(ECO_DIR)/8_3_route.odb
-$(ECO_DIR)/8_3_route.odb: $(ECO_DIR)/8_2_place.odb flow/patch_route.tcl flow/patch_lock.tcl $(FLOW_SCRIPTS)
+# The fix in the netlist: the spare cell of the nearest island, its pins joined, and the stubs of pins that leave a net
+.PHONY: eco-spares eco-scratch eco-splice eco-final eco-gds
+eco-spares: $(ECO_DIR)/8_1_spares.odb
+$(ECO_DIR)/8_1_spares.odb: $(RELEASE_2_0_CHECKED) $(ECO_DIR)/points/points.txt flow/spare_fix.tcl flow/wires.tcl \
+  $(FLOW_SCRIPTS)
 	mkdir -p $(ECO_DIR)/reports
-	ECO_DIR=$(ECO_DIR) $(PNR) flow/patch_route.tcl 2>&1 | tee $(ECO_DIR)/8_3_route.log
+	ECO_DIR=$(ECO_DIR) $(PNR) flow/spare_fix.tcl 2>&1 | tee $(ECO_DIR)/8_1_spares.log
 
-# Sign-off's own extraction of the routed patch, which the timing repair reads
-ECO_PATCH_SPEF := $(ECO_DIR)/patch_signoff/parasitics/slow_1p08V_125C.spef
-$(ECO_PATCH_SPEF): $(ECO_DIR)/8_3_route.odb $(ECO_SIGNOFF)
-	signoff run $(ECO_SIGNOFF) --only parasitics -D layout=8_3_route --out $(ECO_DIR)/patch_signoff
+# The new branches, routed with every other shape held
+eco-scratch: $(ECO_DIR)/8_2_scratch.odb
+$(ECO_DIR)/8_2_scratch.odb: $(ECO_DIR)/8_1_spares.odb flow/spare_route.tcl flow/wires.tcl $(FLOW_SCRIPTS)
+	ECO_DIR=$(ECO_DIR) $(PNR) flow/spare_route.tcl 2>&1 | tee $(ECO_DIR)/8_2_scratch.log
 
-# Setup and hold repair on sign-off's parasitics of the routed patch, the router again over the changed nets
-.PHONY: eco-repair
-eco-repair: $(ECO_DIR)/8_4_repair.odb
-$(ECO_DIR)/8_4_repair.odb: $(ECO_DIR)/8_3_route.odb $(ECO_PATCH_SPEF) flow/patch_repair.tcl flow/patch_lock.tcl flow/scenes.tcl \
-  $(FLOW_SCRIPTS) $(CONSTRAINTS)
-	ECO_DIR=$(ECO_DIR) $(PNR) flow/patch_repair.tcl 2>&1 | tee $(ECO_DIR)/8_4_repair.log
+# The branches in the fix's database, each changed net checked to keep its old metal and join its pins
+eco-splice: $(ECO_DIR)/8_3_splice.odb
+$(ECO_DIR)/8_3_splice.odb: $(ECO_DIR)/8_2_scratch.odb flow/spare_splice.tcl flow/wires.tcl $(FLOW_SCRIPTS)
+	ECO_DIR=$(ECO_DIR) $(PNR) flow/spare_splice.tcl 2>&1 | tee $(ECO_DIR)/8_3_splice.log
 
-# Fill cells and the final views of release 1.1; its GDS is made as release 1.0's, by the rule above
-.PHONY: eco-final eco-gds
+# Final views of release 2.1; its GDS is made as release 2.0's, by the rule above
 eco-final: $(ECO_LAYOUT).odb
-$(ECO_LAYOUT).odb: $(ECO_DIR)/8_4_repair.odb flow/patch_final.tcl flow/scenes.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
-	ECO_DIR=$(ECO_DIR) $(PNR) flow/patch_final.tcl 2>&1 | tee $(ECO_LAYOUT).log
+$(ECO_LAYOUT).odb: $(ECO_DIR)/8_3_splice.odb flow/spare_final.tcl flow/scenes.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
+	ECO_DIR=$(ECO_DIR) $(PNR) flow/spare_final.tcl 2>&1 | tee $(ECO_LAYOUT).log
 eco-gds: $(ECO_LAYOUT).gds
 
 # The final netlist against the patched RTL
@@ -452,42 +463,22 @@ eco-gds: $(ECO_LAYOUT).gds
 eco-equiv: $(ECO_LAYOUT).odb $(ECO_SRC)/applied
 	$(EQUIV) $(ECO_LAYOUT).v $(ECO_DIR)/equiv $(ECO_RTL_FILES)
 
-# Cells and nets that the ECO changed, counted from the DEF of each database
+# Cells and nets that the fix changed, counted from the DEF of each database
 .PHONY: eco-counts
 eco-counts: $(ECO_LAYOUT).odb scripts/eco_counts.py
 	mkdir -p $(ECO_DIR)/counts
 	python3 scripts/eco_counts.py $(ECO_START).def $(ECO_LAYOUT).def --lists $(ECO_DIR)/counts 2>&1 | tee $(ECO_DIR)/counts.log
 
-# Sign-off's slack and electrical checks on the fixed chip
-.PHONY: eco-timing
-eco-timing: $(ECO_LAYOUT).odb
-	signoff run $(ECO_SIGNOFF) --only slack,electrical --out $(ECO_DIR)/signoff_timing
-
-.PHONY: functional-eco
-functional-eco: $(ECO_LAYOUT).gds eco-equiv eco-counts
-
-# The released chip's cells that the fix removes or renames, as the frozen check's exceptions: the swept cones, and
-# registers under new names. The file is generated and committed, so that sign-off reads it.
-.PHONY: eco-exceptions
-eco-exceptions: eco-counts
-	{ echo "# Generated by make eco-exceptions from the ECO's counts: the released chip's cells that the fix removes,"; \
-	  echo "# then the added cells that keep a register's name"; \
-	  echo "[frozen]"; \
-	  echo "except = ["; \
-	  sed -e 's/\\//g' -e 's/.*/  "&",/' $(ECO_DIR)/counts/cell_removed.txt; \
-	  grep -v '^eco1_' $(ECO_DIR)/counts/cell_added.txt | sed -e 's/\\//g' -e 's/.*/  "&",/'; \
-	  echo "]"; } > $(ECO_EXCEPTIONS)
-
-# Planted fault of the revision bits: a copy of the gate netlist with version bit 0 moved from its tie-low cell to its
-# tie-high cell, which the boundary-scan run and the BSDL run must fail on
+# Planted fault of the revision bits: a copy of the gate netlist with one version bit moved from its tie-low cell to its
+# tie-high cell (bit 2 of release 2.1, bit 0 of release 2.0), which the boundary-scan run and the BSDL run must fail on
 REVISION_FAULT_NETLIST ?= $(FLOW_DIR)/revision_fault.v
 .PHONY: revision-fault-netlist
 revision-fault-netlist: $(GATE_NETLIST) scripts/revision_fault.py
-	python3 scripts/revision_fault.py $(GATE_NETLIST) $(REVISION_FAULT_NETLIST) --bit 0
+	python3 scripts/revision_fault.py $(GATE_NETLIST) $(REVISION_FAULT_NETLIST) --bit $(REVISION_FAULT_BIT)
 
 # Spare-cell islands and revision pairs on a later database, the routed layout unless ISLAND_DB names another: the
 # same masters, places and connections as the floorplan gave them
-ISLAND_DB ?= $(FLOW_DIR)/7_eco.odb
+ISLAND_DB ?= $(LAYOUT).odb
 .PHONY: check-islands
 check-islands: $(ISLAND_DB) scripts/check_islands.tcl
 	ISLAND_DB=$(ISLAND_DB) $(PNR) scripts/check_islands.tcl 2>&1 | tee $(basename $(ISLAND_DB))_islands.log

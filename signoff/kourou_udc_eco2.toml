@@ -271,3 +271,31 @@ build = "make -o build/eco/8_eco.odb island-fault ISLAND_FAULT_FROM=build/eco/8_
 command = "make -o build/eco/8_eco.odb check-islands"
 says = "FAIL spare_07_nand2_0 A is on nothing"
 needs = ["build/eco/8_eco.odb"]
+
+# Release 2.1 is made in the metal layers alone, on wafers of release 2.0 held before metallization: every cell, its
+# place and the clock tree stay, and the layers from Via4 up are release 2.0's
+[frozen]
+start = "build/flow/7_eco.def"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only fix on release 2.0's held wafers changes only Metal1 to Metal4 and Via1 to Via3; the layers from Via4 up keep release 2.0's masks"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 50
