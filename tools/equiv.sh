@@ -85,8 +85,9 @@ for statement in statements:
             else:
                 assigns.append(f"  assign {signal} = {plain(net)};")
         continue
-    # Unused spare cells drive nothing but their island's tie nets; a spare that a fix has wired in stays
-    if instance.startswith("spare_"):
+    # Unused spare cells drive nothing but their island's tie nets; a spare that a fix has wired in stays, and so do
+    # the islands' tie cells, which such a spare may read
+    if instance.startswith("spare_") and cell not in ("sg13g2_tiehi", "sg13g2_tielo"):
         outputs = re.findall(r"\.(?:Y|X|Q|L_LO|L_HI)\(\s*(\\\S+\s|[^)\s]+)\s*\)", pins)
         if all(re.fullmatch(r"\\?spare_\d+_(low|high)\s*", net) for net in outputs):
             spares += 1
