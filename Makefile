@@ -444,12 +444,14 @@ $(ECO_DIR)/8_1_spares.odb: $(RELEASE_2_0_CHECKED) $(ECO_DIR)/points/points.txt f
 
 # The new branches, routed with every other shape held
 eco-scratch: $(ECO_DIR)/8_2_scratch.odb
-$(ECO_DIR)/8_2_scratch.odb: $(ECO_DIR)/8_1_spares.odb flow/spare_route.tcl flow/wires.tcl $(FLOW_SCRIPTS)
+$(ECO_DIR)/8_2_scratch.odb $(ECO_DIR)/branches.txt &: $(ECO_DIR)/8_1_spares.odb flow/spare_route.tcl flow/wires.tcl \
+  $(FLOW_SCRIPTS)
 	ECO_DIR=$(ECO_DIR) $(PNR) flow/spare_route.tcl 2>&1 | tee $(ECO_DIR)/8_2_scratch.log
 
 # The branches in the fix's database, each changed net checked to keep its old metal and join its pins
 eco-splice: $(ECO_DIR)/8_3_splice.odb
-$(ECO_DIR)/8_3_splice.odb: $(ECO_DIR)/8_2_scratch.odb flow/spare_splice.tcl flow/wires.tcl $(FLOW_SCRIPTS)
+$(ECO_DIR)/8_3_splice.odb: $(ECO_DIR)/8_2_scratch.odb $(ECO_DIR)/branches.txt flow/spare_splice.tcl flow/wires.tcl \
+  $(FLOW_SCRIPTS)
 	ECO_DIR=$(ECO_DIR) $(PNR) flow/spare_splice.tcl 2>&1 | tee $(ECO_DIR)/8_3_splice.log
 
 # Final views of release 2.1; its GDS is made as release 2.0's, by the rule above

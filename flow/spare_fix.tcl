@@ -197,8 +197,9 @@ set status_error [odb::dbNet_create $block u_core.u_emmc.switch_status_error]
 [$mux findITerm X] connect $status_error
 $check_pin connect $status_error
 
-# Revision bit 0 leaves its tie-low cell for its tie-high cell, whose own unread net goes. The bit's wire stays for
-# the tie-high cell beside the old one, less the via on the tie-low cell's pin.
+# Revision bit 0 leaves its tie-low cell for its tie-high cell. The two cells swap nets, so that the tie-low cell
+# drives the unread, unwired net that the tie-high cell had, as the unused cell of every pair does. The bit's wire
+# stays for the tie-high cell beside the old one, less the via on the tie-low cell's pin.
 if {[llength [$unread getITerms]] != 1 || [$unread getWire] ne "NULL"} {
   error "hi_0's own net [$unread getName] is read or wired"
 }
@@ -206,13 +207,11 @@ $lo_pin disconnect
 lassign [cut_pin $version_0 [wire_pieces $version_0] [pin_shapes $lo_pin]] version_pieces version_stub
 write_pieces $version_0 $version_pieces
 $hi_pin disconnect
-odb::dbNet_destroy $unread
 $hi_pin connect $version_0
+$lo_pin connect $unread
 
 foreach object $released {
-  if {$object ne $unread} {
-    $object setDoNotTouch 1
-  }
+  $object setDoNotTouch 1
 }
 $status_error setDoNotTouch 1
 

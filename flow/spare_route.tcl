@@ -104,8 +104,9 @@ foreach net $changed {
   puts "branch of $name: $count pieces added, $dropped old pieces split or lengthened"
 }
 close $branches
-write_db $eco_dir/8_2_scratch.odb
 if {$lost > 0 || [llength $moved] > 0 || $upper > 0} {
+  write_db $eco_dir/8_2_scratch_failed.odb
   error "the scratch route left $lost old shapes of the changed nets uncovered, moved [llength $moved] other nets\
     and put $upper branch pieces on Via4 or above"
 }
+write_db $eco_dir/8_2_scratch.odb

@@ -200,7 +200,8 @@ patch = "tests/faults/ignore_switch_error.patch"
 fails = "bench"
 
 # Own checks on the routed chip, each on a bad input planted in the copy. The commands pass make -o for the routed
-# database, because its rule reaches back to this file and to the ECO, which must never run in a copy.
+# database and the patched sources, because their rules reach back to release 2.0's build and to the fix's stages,
+# which must never run in a copy.
 [[fault]]
 name = "clock_trunk_no_rule"
 build = "sed -i '/u_pad_s01_core_clk p2c/s/ + NONDEFAULTRULE clock_trunk//' build/eco/8_eco.def"
@@ -236,8 +237,9 @@ says = "SCAN FAIL"
 needs = ["build/eco/8_eco.v"]
 
 [[fault]]
-patch = "tests/faults/termselect_reset.patch"
-command = "make x-check"
+name = "termselect_reset"
+build = "patch -d build/eco/src -p1 < tests/faults/termselect_reset.patch"
+command = "make -o build/eco/src/applied x-check"
 says = "X CHECK FAIL"
 needs = ["build/eco/8_eco.v"]
 
@@ -245,23 +247,23 @@ needs = ["build/eco/8_eco.v"]
 [[fault]]
 name = "netlist_bist_stuck_bit"
 build = '''sed -i "/u_buf.bank\[0\].u_mem.u_macro /,/);/s/A_BIST_DIN({[^,]*,/A_BIST_DIN({1'b0,/" build/eco/8_eco.v'''
-command = "make netlist-bench NETLIST_RUNS=mbist"
+command = "make -o build/eco/src/applied netlist-bench NETLIST_RUNS=mbist"
 says = "errors in test mbist"
 needs = ["build/eco/8_eco.v"]
 
-# Revision bit 0 moved from its tie-low to its tie-high cell of the final netlist: version 3h, IDCODE 34B55FFDh
+# Revision bit 2 moved from its tie-low to its tie-high cell of the final netlist: version 7h, IDCODE 74B55FFDh
 [[fault]]
 name = "revision_bit_jtag"
 build = "make revision-fault-netlist GATE_NETLIST=build/eco/8_eco.v REVISION_FAULT_NETLIST=build/eco/8_eco.v"
-command = "make -o build/eco/8_eco.odb netlist-bench NETLIST_RUNS=jtag"
-says = "IDCODE 34b55ffd"
+command = "make -o build/eco/8_eco.odb -o build/eco/src/applied netlist-bench NETLIST_RUNS=jtag"
+says = "IDCODE 74b55ffd"
 needs = ["build/eco/8_eco.v"]
 
 [[fault]]
 name = "revision_bit_bsdl"
 build = "make revision-fault-netlist GATE_NETLIST=build/eco/8_eco.v REVISION_FAULT_NETLIST=build/eco/8_eco.v"
 command = "make -o build/eco/8_eco.odb bsdl-check"
-says = "IDCODE bit 28 is 1, expected 0"
+says = "IDCODE bit 30 is 1, expected 0"
 needs = ["build/eco/8_eco.v"]
 
 # Spare-cell islands on the routed layout: island 07's NAND2 input cut from its tie net
@@ -272,13 +274,29 @@ command = "make -o build/eco/8_eco.odb check-islands"
 says = "FAIL spare_07_nand2_0 A is on nothing"
 needs = ["build/eco/8_eco.odb"]
 
+# The fix's own stages: a changed register of the patched synthesis that lies outside the fix, and a branch left out
+# of the splice
+[[fault]]
+name = "points_outside_fix"
+build = "echo 'register u_core.u_emmc.u_queue.ready[7]' >> build/eco/points/points.txt"
+command = "make -o build/flow/release_2_0.checked -o build/eco/1_synth.v -o build/flow/1_synth.v eco-spares"
+says = "changed points of the patched synthesis lie outside this fix"
+needs = ["build/eco/points/points.txt"]
+
+[[fault]]
+name = "splice_branch_left_out"
+build = "sed -i '/switch_status_error\tadd\t/d' build/eco/branches.txt"
+command = "make -o build/eco/8_2_scratch.odb eco-splice"
+says = "left a pin open"
+needs = ["build/eco/branches.txt"]
+
 # Release 2.1 is made in the metal layers alone, on wafers of release 2.0 held before metallization: every cell, its
 # place and the clock tree stay, and the layers from Via4 up are release 2.0's
 [frozen]
 start = "build/flow/7_eco.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only fix on release 2.0's held wafers changes only Metal1 to Metal4 and Via1 to Via3; the layers from Via4 up keep release 2.0's masks"
+reason = "a metal-only fix on release 2.0's held wafers changes only Metal1 to Metal4 and Via1 to Via3, so the layers from Via4 up keep release 2.0's masks"
 
 [[goal]]
 figure = "cells_added"
