@@ -196,7 +196,18 @@ fails = "bench"
 
 # The status read after a bus-setup switch
 [[fault]]
-patch = "tests/faults/ignore_switch_error.patch"
+name = "ignore_switch_error"
+build = "patch -d build/eco/src -p1 < tests/faults/ignore_switch_error.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco2_status_switch_error_only"
+build = "patch -d build/eco/src -p1 < tests/faults/eco2_status_switch_error_only.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco2_status_any_bit"
+build = "patch -d build/eco/src -p1 < tests/faults/eco2_status_any_bit.patch"
 fails = "bench"
 
 # Own checks on the routed chip, each on a bad input planted in the copy. The commands pass make -o for the routed
