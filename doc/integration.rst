@@ -170,8 +170,8 @@ Revisions
 Every release shares the pinout, the pad ring and the outline. Release 1.1 was made as an ECO on release 1.0's routed
 chip and differs from it only in a few hundred cells of the eMMC host and the TAP. Release 2.0 is a new layout of
 release 1.1's function on the same floorplan, with spare-cell islands and metal-programmable revision bits added, and
-is the base for later fixes in the metal layers alone. Software and testers tell the releases apart by the IDCODE's
-version field:
+is the base for later fixes in the metal layers alone. Release 2.1 is the first such fix. Software and testers tell
+the releases apart by the IDCODE's version field:
 
 ========  ===========  =====================================================  ==============================
 release   IDCODE       change                                                 BSDL
@@ -182,6 +182,9 @@ release   IDCODE       change                                                 BS
                        identification
 2.0       24B55FFDh    release 1.1's function on a new base with spare-cell   ``doc/bsdl/kourou_udc_2_0.bsd``
                        islands and revision bits (see Metal-only fixes)
+2.1       34B55FFDh    the status read after each switch also fails the       ``doc/bsdl/kourou_udc_2_1.bsd``
+                       step on the queue's error mask (ERROR, CC_ERROR and
+                       five more bits); a fix in Metal1 to Metal4 alone
 ========  ===========  =====================================================  ==============================
 
 Each revision has its own BSDL file, which differ only in the version bits of IDCODE_REGISTER. A file with the
@@ -192,7 +195,9 @@ should load the file that matches the IDCODE it reads.
 With a device that takes every switch, release 1.1 identifies it in four more commands (250 us more, nearly all of it
 the CMD13 after HS_TIMING at 399 kHz) and then behaves exactly as release 1.0. A device that refuses a switch leaves
 release 1.1 in eMMC state 7, where release 1.0 went on in a mode that the device had not taken. Release 2.0 behaves
-as release 1.1 at every pin except in its IDCODE.
+as release 1.1 at every pin except in its IDCODE. Release 2.1 behaves as release 2.0 except with a device that
+reports an error bit of the mask E4380000h in the status after a switch, which release 2.0 took as good and release
+2.1 treats as a refused switch (state 7).
 
 Metal-only fixes
 ================
@@ -227,16 +232,21 @@ takes into use stays off them.
 A fix uses an island near the logic it changes. The spare's input is cut from the tie net in metal and wired to the
 logic, and its output is routed to its new loads.
 
+Release 2.1 takes the multiplexer of island 02 (``spare_02_mux2``, at x = 1,726 um and y = 427 um on the die), the
+island with the shortest reach to the three nets it joins. The multiplexer selects SWITCH_ERROR (``A1``, the
+command shift register's bit 7) while the queue's ``command_good`` (``S``) is high and the island's tie-high net
+(``A0``) otherwise, and drives the switch check's input in place of bit 7. Every other spare of every island is unused.
+
 Revision bits
 -------------
 
 The version field (IDCODE bits 31:28) comes from four pairs of tie cells beside the TAP, ``hi_N`` and ``lo_N`` in
 ``u_core.u_tap.u_revision`` for bit N. Each bit's net leaves from the cell of the release's value, and the other cell
 of the pair drives a net of its own that nothing reads. Release 2.0 takes bit 1 from ``hi_1`` and bits 0, 2 and 3
-from ``lo_0``, ``lo_2`` and ``lo_3``.
+from ``lo_0``, ``lo_2`` and ``lo_3``. Release 2.1 takes bit 0 from ``hi_0`` as well (version 3h).
 
 A fix that changes the version moves one connection per bit in the metal layers, from the lo cell to the hi cell of
-the pair or back. Version 3h, for example, moves bit 0 from ``lo_0`` to ``hi_0`` and reads 34B55FFDh. The version
+the pair or back. Release 2.1's version 3h moved bit 0 from ``lo_0`` to ``hi_0`` and reads 34B55FFDh. The version
 field is loaded only at Capture-DR, and the version bits of the IDCODE shift register reset to 0h, so no register
 changes with the release. The 0h never reaches TDO, because Capture-DR always comes before Shift-DR. Every fixed
 revision gets its own BSDL file and a row in the table above.
