@@ -500,3 +500,21 @@ island-fault: $(ISLAND_FAULT_FROM) scripts/island_fault.tcl
 .PHONY: island-picture
 island-picture: $(FLOW_DIR)/3_5_place.odb scripts/island_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/island_picture.tcl
+
+# Release 2.0's GDS geometry as a checksum for each layer and datatype, so that a rebuilt base and a metal fix are
+# held to the signed-off masks rather than to a GDS that a changed cell view, fill script or tool would make again.
+# The record is committed, and GDS_RECORD_SOURCE names the build in its header. On a finished build in another
+# FLOW_DIR, give make -o that build's 7_eco.gds, because the GDS rule reaches back to the whole flow and would run it
+# there again for any newer script.
+GDS_RECORD := eco/release_2_0_gds.sha256
+GDS_RECORD_SOURCE ?= $(FLOW_DIR)/7_eco.gds
+GDS_PROCESSES := 4
+.PHONY: gds-record gds-base-check
+gds-record: $(FLOW_DIR)/7_eco.gds scripts/gds_layers.py
+	python3 scripts/gds_layers.py record $< $(GDS_RECORD) --source "$(GDS_RECORD_SOURCE)" --processes $(GDS_PROCESSES)
+
+# The rebuilt release 2.0 against its record
+gds-base-check: $(FLOW_DIR)/7_eco.gds scripts/gds_layers.py $(GDS_RECORD)
+	mkdir -p $(OWN_DIR)
+	python3 scripts/gds_layers.py compare $< $(GDS_RECORD) --processes $(GDS_PROCESSES) 2>&1 \
+	  | tee $(OWN_DIR)/gds_base_check.log
