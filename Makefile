@@ -31,7 +31,8 @@ $(FLOW_DIR)/1_synth.v: design.json $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
 
 # Floorplan, pad ring and macros
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
-$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/spares.tcl scripts/spare_islands.py flow/clocks.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/spares.tcl flow/spare_mix.tcl \
+  scripts/spare_islands.py flow/clocks.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
 	$(PNR) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/2_1_floorplan.log
 
 # Scan flops, before the grid
@@ -482,7 +483,7 @@ revision-fault-netlist: $(GATE_NETLIST) scripts/revision_fault.py
 # same masters, places and connections as the floorplan gave them
 ISLAND_DB ?= $(LAYOUT).odb
 .PHONY: check-islands
-check-islands: $(ISLAND_DB) scripts/check_islands.tcl
+check-islands: $(ISLAND_DB) scripts/check_islands.tcl flow/spare_mix.tcl
 	ISLAND_DB=$(ISLAND_DB) $(PNR) scripts/check_islands.tcl 2>&1 | tee $(basename $(ISLAND_DB))_islands.log
 
 # Planted fault of the island check: a copy of a database, the placed one unless ISLAND_FAULT_FROM names another, with

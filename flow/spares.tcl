@@ -8,13 +8,8 @@ set core_y [ord::dbu_to_microns [$core yMin]]
 set site_width 0.48
 set row_height 3.78
 
-# Island mix in two rows: the registers, then the gates and the island's own ties
-set island_rows {
-  {dff_0 sg13g2_sdfrbpq_1 dff_1 sg13g2_sdfrbpq_1}
-  {nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1 inv_0 sg13g2_inv_2
-   inv_1 sg13g2_inv_2 mux2 sg13g2_mux2_1 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 xor2 sg13g2_xor2_1 buf sg13g2_buf_2
-   tielo sg13g2_tielo tiehi sg13g2_tiehi}
-}
+# Island mix in two rows
+source flow/spare_mix.tcl
 set island_width 33.6
 
 # Count from release 2.0's placed cell area, so that the routed core stays at or under 52% (plan, Spare cells)

@@ -478,5 +478,8 @@ in test jtag``, and the BSDL run (``make bsdl-check``) with ``IDCODE bit 28 is 1
 
 Not checked: dont-touch on the spare gates and tie nets (the check holds their masters, places and connections
 instead), and that a revision cell's loads are the IDCODE capture logic, which the boundary-scan runs cover. The
-island mix and cell order are written in the check as in the floorplan script, so a change to one needs the same
-change in the other.
+island mix and cell order stand in ``flow/spare_mix.tcl``, which the floorplan script and the check both read, so the
+check holds each island to that file and cannot see a wrong mix in it. Moving the mix there left the floorplan as it
+was: ``make floorplan`` on a clone, synthesis included, gave a ``2_1_floorplan.odb`` and a ``spare_islands.txt``
+whose sha256 equal those of the ``closure_2_0`` build, and the check printed the same lines on a copy of that
+build's routed database.

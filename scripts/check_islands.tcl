@@ -32,12 +32,15 @@ proc spare_setting {name} {
   return $value
 }
 
-# Island mix: name, master and row within the island, in their order along the row
-set island_mix {
-  dff_0 sg13g2_sdfrbpq_1 0  dff_1 sg13g2_sdfrbpq_1 0
-  nand2_0 sg13g2_nand2_1 1  nand2_1 sg13g2_nand2_1 1  nor2_0 sg13g2_nor2_1 1  nor2_1 sg13g2_nor2_1 1
-  inv_0 sg13g2_inv_2 1  inv_1 sg13g2_inv_2 1  mux2 sg13g2_mux2_1 1  a21oi sg13g2_a21oi_1 1  o21ai sg13g2_o21ai_1 1
-  xor2 sg13g2_xor2_1 1  buf sg13g2_buf_2 1  tielo sg13g2_tielo 1  tiehi sg13g2_tiehi 1
+# Island mix from the floorplan's own file: name, master and row within the island, in their order along the row
+source flow/spare_mix.tcl
+set island_mix {}
+set row 0
+foreach cells $island_rows {
+  foreach {name master} $cells {
+    lappend island_mix $name $master $row
+  }
+  incr row
 }
 
 # Rows by their lower edge, for the sites of fixed cells
