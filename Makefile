@@ -519,3 +519,24 @@ gds-base-check: $(FLOW_DIR)/7_eco.gds scripts/gds_layers.py $(GDS_RECORD)
 	mkdir -p $(OWN_DIR)
 	python3 scripts/gds_layers.py compare $< $(GDS_RECORD) --processes $(GDS_PROCESSES) 2>&1 \
 	  | tee $(OWN_DIR)/gds_base_check.log
+
+# Mask-change list of the metal fix: the layers of its GDS that differ from release 2.0's record, which must all lie
+# within Metal1 to Metal4 and Via1 to Via3, and at least one of which must differ
+MASK_GDS ?= $(ECO_LAYOUT).gds
+MASK_LIST ?= $(ECO_DIR)/mask_changes.txt
+.PHONY: mask-changes
+mask-changes: $(MASK_GDS) scripts/gds_layers.py $(GDS_RECORD)
+	mkdir -p $(dir $(MASK_LIST))
+	python3 scripts/gds_layers.py changes $(MASK_GDS) $(GDS_RECORD) $(MASK_LIST) --processes $(GDS_PROCESSES) 2>&1 \
+	  | tee $(basename $(MASK_LIST)).log
+
+# Planted fault of the mask-change list: a copy of release 2.0's GDS with one square on Activ, which make mask-changes
+# MASK_GDS=$(MASK_FAULT_GDS) must fail on. With MASK_FAULT_LAYER=10/0 and a place free of Metal2 it must pass.
+MASK_FAULT_FROM ?= $(FLOW_DIR)/7_eco.gds
+MASK_FAULT_LAYER ?= 1/0
+MASK_FAULT_PLACE ?= 700 700
+MASK_FAULT_GDS ?= build/mask_fault/mask_fault.gds
+.PHONY: mask-fault
+mask-fault: $(MASK_FAULT_FROM) scripts/mask_fault.py
+	mkdir -p $(dir $(MASK_FAULT_GDS))
+	python3 scripts/mask_fault.py $(MASK_FAULT_FROM) $(MASK_FAULT_GDS) $(MASK_FAULT_LAYER) $(MASK_FAULT_PLACE)

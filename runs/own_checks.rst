@@ -483,3 +483,64 @@ check holds each island to that file and cannot see a wrong mix in it. Moving th
 was: ``make floorplan`` on a clone, synthesis included, gave a ``2_1_floorplan.odb`` and a ``spare_islands.txt``
 whose sha256 equal those of the ``closure_2_0`` build, and the check printed the same lines on a copy of that
 build's routed database.
+
+Release 2.1: GDS geometry and mask changes
+------------------------------------------
+
+A metal-only fix must leave every mask below Metal1 and from Via4 up exactly as release 2.0 was made. The GDS file
+itself carries timestamps, so ``scripts/gds_layers.py`` reduces it to one line for each layer and datatype of the
+flattened top cell: the kit's layer name, a sha256 and the number of shapes. Every shape is written in top-cell
+coordinates (a polygon in KLayout's normalized form, a text with its string, place and size), and the lines of a
+layer are sorted before they are hashed. Shape order, cell names, hierarchy and timestamps therefore do not count.
+Shapes are not merged, because a merge of the 17 million contacts alone took a minute, so a shape laid exactly over
+an equal one still changes the count.
+
+``make gds-record`` wrote ``eco/release_2_0_gds.sha256`` from ``7_eco.gds`` of the ``closure_2_0`` build: 56 layers
+and datatypes, 71,993,731 shapes. ``make gds-base-check`` holds a rebuilt release 2.0 to that record, and
+``make mask-changes`` compares the fix's ``build/eco/8_eco.gds`` with it and writes ``build/eco/mask_changes.txt``.
+The list fails when a layer outside Metal1 to Metal4 and Via1 to Via3 differs, in any datatype and fill included,
+and also when no layer differs at all. The record was made with ``FLOW_DIR`` on the ``closure_2_0`` build and make's
+``-o`` on that build's ``7_eco.gds``, because the GDS rule reaches back through the whole flow and would run it again
+there for any newer script::
+
+    /var/cache/kourou-udc/closure_2_0/flow/7_eco.gds: 56 layers, 71993731 shapes, 65 s with 4 processes
+    wrote eco/release_2_0_gds.sha256: 56 layers
+
+A run takes 64 to 75 s with four processes on four cores, of which reading the file takes 2 s and the contact layer
+(17.3 million shapes) about 60 s in one process. Each process peaks at about 3.5 GB.
+
+The record is stable. Three records of the same file gave the same lines, and ``compare`` passed on a byte copy and
+on a copy that KLayout wrote again with every cell renamed, the 55,159 arrays of ``fill_metal2_narrow`` flattened into
+382,199 shapes of the top cell, and the top cell's Metal2 shapes put back in reverse order::
+
+    build/gds_layers/rewritten.gds: 56 layers, 71993731 shapes, 70 s with 4 processes
+    GDS LAYERS PASS: 56 layers equal to eco/release_2_0_gds.sha256
+
+Planted inputs, each a copy of release 2.0's ``7_eco.gds`` made by ``make mask-fault`` (a 1 um square on
+``MASK_FAULT_LAYER`` at ``MASK_FAULT_PLACE``, which must be free of that layer) or by hand:
+
+========================  ====================================  ==================================================
+run                       input                                 result
+========================  ====================================  ==================================================
+own_mask_activ            a square on Activ (1/0) at (700,      ``1/0 Activ.drawing 5574733 5574734 no``, ``MASK
+                          700), the default of ``make           CHANGES FAIL: 1 of 1 changed layers lie outside
+                          mask-fault``                          Metal1 to Metal4 and Via1 to Via3``, exit 2 from
+                                                                make; the comparison printed ``GDS LAYERS FAIL: 1
+                                                                of 56 recorded layers differ, are missing or
+                                                                extra``
+own_mask_gatpoly          a square on GatPoly (5/0) at          ``5/0 GatPoly.drawing 4342520 4342521 no``,
+                          (1000.5, 1001.5)                      ``MASK CHANGES FAIL``
+own_mask_unchanged        release 2.0's GDS as it is            ``MASK CHANGES FAIL: no layer differs from release
+                                                                2.0``, while ``make gds-base-check`` passed on it
+own_mask_metal2           a square on Metal2 (10/0) at          ``10/0 Metal2.drawing 4353486 4353487 yes``,
+                          (1000.5, 1001.5)                      ``MASK CHANGES PASS: 1 layers changed``
+own_gds_extra_missing     EdgeSeal.boundary (39/4) emptied      ``missing 39/4`` and ``extra 235/5``, ``GDS LAYERS
+                          and a square on 235/5, which          FAIL: 2 of 56``, ``MASK CHANGES FAIL: 2 of 2``
+                          release 2.0 lacks
+own_mask_fault_occupied   a square on Metal2 at (1300, 1300),   ``make mask-fault`` stopped with ``10/0 already
+                          where Metal2 already lies             has a shape at (1300.0, 1300.0)``
+========================  ====================================  ==================================================
+
+Not checked: the fix's own GDS did not exist yet, so the list has not run on release 2.1. Because shapes are not
+merged, a layer that a changed tool writes with other shapes but the same area fails too. Labels and pin shapes count
+as layers, so a changed label on a layer above Metal4 also fails the list.

@@ -1,6 +1,7 @@
 # Geometry of a GDS by layer and datatype: one checksum per layer of the flattened top cell
 # python3 scripts/gds_layers.py record GDS RECORD [--source TEXT]
 # python3 scripts/gds_layers.py compare GDS RECORD
+# python3 scripts/gds_layers.py changes GDS RECORD LIST
 #
 # Every shape of the top cell's tree is flattened to top-cell coordinates and written as one line, a polygon in
 # KLayout's normalized form or a text with its string, place and size. The lines are sorted before they are hashed, so
@@ -18,6 +19,7 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
+MASK_FREE = ("Metal1", "Metal2", "Metal3", "Metal4", "Via1", "Via2", "Via3")
 layout = None
 
 
@@ -147,19 +149,52 @@ def compare(arguments, names):
     return 0
 
 
+# Mask changes: only Metal1 to Metal4 and Via1 to Via3 may differ, in any datatype, and at least one must
+def changes(arguments, names):
+    before = read_record(arguments.record)
+    rows = differences(before, measure(arguments.gds, arguments.processes))
+    free = {key.split("/")[0] for key, name in names.items() if name.split(".")[0] in MASK_FREE}
+    if len(free) != len(MASK_FREE):
+        raise RuntimeError(f"layer numbers of {', '.join(MASK_FREE)} not all found in the kit's names")
+    lines = [f"# Mask changes of {arguments.gds} against {arguments.record}",
+             "# layer/datatype, kit name, shapes in release 2.0, shapes now, allowed"]
+    refused = 0
+    for key, old, new in rows:
+        allowed = key.split("/")[0] in free
+        refused += not allowed
+        lines.append(f"{key} {names.get(key, '-')} {old} {new} {'yes' if allowed else 'no'}")
+    with open(arguments.list, "w") as file:
+        file.write("\n".join(lines) + "\n")
+    for line in lines[2:]:
+        print(line)
+    print(f"wrote {arguments.list}: {len(rows)} layers differ")
+    if refused:
+        print(f"MASK CHANGES FAIL: {refused} of {len(rows)} changed layers lie outside Metal1 to Metal4 and Via1 to "
+              "Via3")
+        return 1
+    if not rows:
+        print("MASK CHANGES FAIL: no layer differs from release 2.0")
+        return 1
+    print(f"MASK CHANGES PASS: {len(rows)} layers changed, all within Metal1 to Metal4 and Via1 to Via3")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mode", choices=("record", "compare"))
+    parser.add_argument("mode", choices=("record", "compare", "changes"))
     parser.add_argument("gds")
     parser.add_argument("record")
+    parser.add_argument("list", nargs="?")
     parser.add_argument("--source", help="origin of the GDS for the record's header")
     parser.add_argument("--processes", type=int, default=4)
     arguments = parser.parse_args()
+    if (arguments.mode == "changes") != (arguments.list is not None):
+        parser.error("a list file goes with the changes mode alone")
     try:
         names = kit_names()
-        return {"record": record, "compare": compare}[arguments.mode](arguments, names)
+        return {"record": record, "compare": compare, "changes": changes}[arguments.mode](arguments, names)
     except (OSError, RuntimeError, ElementTree.ParseError) as error:
-        label = {"record": "GDS RECORD", "compare": "GDS LAYERS"}[arguments.mode]
+        label = {"record": "GDS RECORD", "compare": "GDS LAYERS", "changes": "MASK CHANGES"}[arguments.mode]
         print(f"{label} FAIL: {error}")
         return 1
 
