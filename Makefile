@@ -114,6 +114,7 @@ ifeq ($(RELEASE),2.0)
   SOURCE_ROOT :=
   BSDL ?= doc/bsdl/kourou_udc_2_0.bsd
   REVISION_FAULT_BIT := 0
+  REVISION_VERSION := 2
 else ifeq ($(RELEASE),2.1)
   LAYOUT := $(ECO_DIR)/8_eco
   SIGNOFF_CONFIG := signoff/kourou_udc_eco2.toml
@@ -121,6 +122,7 @@ else ifeq ($(RELEASE),2.1)
   SOURCE_ROOT := $(ECO_SRC)/
   BSDL ?= doc/bsdl/kourou_udc_2_1.bsd
   REVISION_FAULT_BIT := 2
+  REVISION_VERSION := 3
 else
   $(error RELEASE is 2.0 or 2.1, not $(RELEASE))
 endif
@@ -438,8 +440,8 @@ $(RELEASE_2_0_CHECKED): $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.gds eco/release_
 # The fix in the netlist: the spare cell of the nearest island, its pins joined, and the stubs of pins that leave a net
 .PHONY: eco-spares eco-scratch eco-splice eco-final eco-gds
 eco-spares: $(ECO_DIR)/8_1_spares.odb
-$(ECO_DIR)/8_1_spares.odb: $(RELEASE_2_0_CHECKED) $(ECO_DIR)/points/points.txt flow/spare_fix.tcl flow/wires.tcl \
-  $(FLOW_SCRIPTS)
+$(ECO_DIR)/8_1_spares.odb $(SPARES_USED) &: $(RELEASE_2_0_CHECKED) $(ECO_DIR)/points/points.txt flow/spare_fix.tcl \
+  flow/wires.tcl $(FLOW_SCRIPTS)
 	mkdir -p $(ECO_DIR)/reports
 	ECO_DIR=$(ECO_DIR) $(PNR) flow/spare_fix.tcl 2>&1 | tee $(ECO_DIR)/8_1_spares.log
 
@@ -480,15 +482,22 @@ revision-fault-netlist: $(GATE_NETLIST) scripts/revision_fault.py
 	python3 scripts/revision_fault.py $(GATE_NETLIST) $(REVISION_FAULT_NETLIST) --bit $(REVISION_FAULT_BIT)
 
 # Spare-cell islands and revision pairs on a later database, the routed layout unless ISLAND_DB names another: the
-# same masters, places and connections as the floorplan gave them
+# same masters, places and connections as the floorplan gave them. A metal fix names the spare cells that it uses in
+# ISLAND_USED, one line a cell, tab-separated: island (spare_NN), cell, master, function, then PIN=NET for every signal
+# pin, with - for an open pin. Those cells are held to the list, and every other spare stays tied and unused.
 ISLAND_DB ?= $(LAYOUT).odb
+ISLAND_USED ?= $(if $(filter 2.1,$(RELEASE)),$(SPARES_USED))
 .PHONY: check-islands
-check-islands: $(ISLAND_DB) scripts/check_islands.tcl flow/spare_mix.tcl
-	ISLAND_DB=$(ISLAND_DB) $(PNR) scripts/check_islands.tcl 2>&1 | tee $(basename $(ISLAND_DB))_islands.log
+check-islands: $(ISLAND_DB) scripts/check_islands.tcl flow/spare_mix.tcl $(ISLAND_USED)
+	ISLAND_DB=$(ISLAND_DB) ISLAND_USED=$(ISLAND_USED) REVISION_VERSION=$(REVISION_VERSION) \
+	  $(PNR) scripts/check_islands.tcl 2>&1 \
+	  | tee $(basename $(ISLAND_DB))_islands.log
 
 # Planted fault of the island check: a copy of a database, the placed one unless ISLAND_FAULT_FROM names another, with
 # island 07's tie cut (ISLAND_FAULT=tie) or the island removed (ISLAND_FAULT=island), which make check-islands
-# ISLAND_DB=$(ISLAND_FAULT_DB) must fail on
+# ISLAND_DB=$(ISLAND_FAULT_DB) must fail on. ISLAND_FAULT=used wires island 02's multiplexer to two response bits,
+# which passes only with ISLAND_USED=tests/cases/island_used_mux2.tsv, and ISLAND_FAULT=wired also puts an unused
+# NAND2 input of that island on a response bit, which fails with that list too.
 ISLAND_FAULT ?= tie
 ISLAND_FAULT_FROM ?= $(FLOW_DIR)/3_5_place.odb
 ISLAND_FAULT_DB ?= $(FLOW_DIR)/island_fault.odb

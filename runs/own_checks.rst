@@ -544,3 +544,60 @@ own_mask_fault_occupied   a square on Metal2 at (1300, 1300),   ``make mask-faul
 Not checked: the fix's own GDS did not exist yet, so the list has not run on release 2.1. Because shapes are not
 merged, a layer that a changed tool writes with other shapes but the same area fails too. Labels and pin shapes count
 as layers, so a changed label on a layer above Metal4 also fails the list.
+
+Release 2.1: used spare cells
+-----------------------------
+
+A metal fix connects some spare cells, so ``make check-islands`` takes the list of the cells that it uses in
+``ISLAND_USED``. A used cell must keep its master and place and carry exactly the listed connections, and every other
+spare cell is held as before, tied and unused. The list has one line a cell, with tab-separated fields, and lines
+starting with ``#`` are skipped:
+
+=====================================  ========================================================================
+field                                  example
+=====================================  ========================================================================
+island                                 ``spare_02``
+cell                                   ``spare_02_mux2``
+master                                 ``sg13g2_mux2_1``
+``PIN=NET`` for every signal pin,      ``A0=u_core.u_emmc.u_cmd.response\[2\]``, ``A1=spare_02_low``,
+``-`` for an open pin                  ``S=u_core.u_emmc.u_cmd.response\[1\]``, ``X=spare_02_mux2_out``
+=====================================  ========================================================================
+
+Net names are written as the database holds them, with their backslashes. The example is
+``tests/cases/island_used_mux2.tsv``. ``make island-fault ISLAND_FAULT=used`` wires island 02's multiplexer that way
+in a copy of a database (select and ``A0`` on two response bits of the eMMC host's command unit, the output on a
+net of its own, ``A1`` left on its tie), and ``ISLAND_FAULT=wired`` also puts ``spare_02_nand2_0`` input A on a
+response bit. The runs below read copies of ``7_eco.odb`` of the ``closure_2_0`` build, and each takes about a
+second:
+
+==================  =====================================  =============================================================
+database            list                                   result
+==================  =====================================  =============================================================
+release 2.0         none                                   ``spare islands and revision pairs met``, as before
+used                ``island_used_mux2.tsv``               ``used spare cells listed: 1``, met
+used                none, or only a comment                ``FAIL spare_02_mux2 A0 is on
+                                                           u_core.u_emmc.u_cmd.response\[2\], not spare_02_low`` and
+                                                           the same for S
+wired               ``island_used_mux2.tsv``               ``FAIL spare_02_nand2_0 A is on
+                                                           u_core.u_emmc.u_cmd.response\[2\], not spare_02_low``
+release 2.0         ``island_used_mux2.tsv``               three failures, for example ``FAIL spare_02_mux2 X is on -,
+                                                           not on spare_02_mux2_out as listed``
+used                S given as response bit 0              ``FAIL spare_02_mux2 S is on
+                                                           u_core.u_emmc.u_cmd.response\[1\], not on
+                                                           u_core.u_emmc.u_cmd.response\[0\] as listed``
+used                master given as ``sg13g2_mux4_1``      ``FAIL spare_02_mux2 is listed as sg13g2_mux4_1, not
+                                                           sg13g2_mux2_1``
+used                a second line for ``spare_02_mux4``    ``FAIL spare_02_mux4 is listed as used, but is no spare cell
+                                                           of the island mix``
+used                fields split by spaces                 ``FAIL ...: not a used spare cell: ...``, then the two
+                                                           failures of the unlisted multiplexer
+used                a file that does not exist             ``FAIL no list of used spare cells ...``
+==================  =====================================  =============================================================
+
+Every failing run ended with ``Error: ... island or revision targets missed`` and exit 2 from make (exit 1 for the
+missing file, run without make, because make itself stops on a missing prerequisite).
+
+Not checked: no used spare register was planted, so a used register's clock is held only to the list and not traced
+back to its tree. The check does not ask whether a used gate's unused inputs sit on the tie of their non-controlling
+value, only that they match the list. The revision pairs are still held to version 2h, so the check fails on
+release 2.1's layout, which reads 3h, until the version it expects follows the release.

@@ -82,6 +82,44 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare cells that a metal fix uses, from the list in ISLAND_USED: one line a cell, tab-separated, with its island
+# (spare_NN), cell, master, function and then PIN=NET for every signal pin (- for an open pin). Every other spare
+# stays tied.
+set used [dict create]
+set used_list [expr {[info exists ::env(ISLAND_USED)] ? $::env(ISLAND_USED) : ""}]
+if {$used_list ne ""} {
+  if {[catch {open $used_list} file]} {
+    fail "no list of used spare cells $used_list"
+  } else {
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*(#|$)} $line]} {
+        continue
+      }
+      set fields [split $line \t]
+      lassign $fields island cell master function
+      set pins [dict create]
+      foreach field [lrange $fields 4 end] {
+        if {![regexp {^([^=]+)=(.+)$} $field -> pin net] || [dict exists $pins $pin]} {
+          set pins {}
+          break
+        }
+        dict set pins $pin $net
+      }
+      if {![regexp {^spare_[0-9]+$} $island] || ![string match ${island}_* $cell] || $master eq "" ||
+          ![dict size $pins]} {
+        fail "$used_list: not a used spare cell: $line"
+      } elseif {[dict exists $used $cell]} {
+        fail "$used_list: $cell is listed twice"
+      } else {
+        dict set used $cell [list $master $pins]
+      }
+    }
+    close $file
+  }
+  puts "used spare cells listed: [dict size $used]"
+}
+set used_seen {}
+
 # Count: 28 to 32, and as many as the floorplan places
 set island_count [dict size $spare_cells]
 puts "spare islands: $island_count"
@@ -204,6 +242,36 @@ foreach island [lsort [dict keys $spare_cells]] {
       fail "$cell $fault"
     }
 
+    # A used cell: its master and exactly the listed connections
+    if {[dict exists $used $cell]} {
+      lappend used_seen $cell
+      lassign [dict get $used $cell] listed_master listed_pins
+      if {$listed_master ne $master_name} {
+        fail "$cell is listed as $listed_master, not $master_name"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
+        if {![dict exists $listed_pins $pin]} {
+          fail "$cell $pin is on $net_name, which the list of used cells does not give"
+        } elseif {[dict get $listed_pins $pin] ne $net_name} {
+          fail "$cell $pin is on $net_name, not on [dict get $listed_pins $pin] as listed"
+        }
+        dict unset listed_pins $pin
+      }
+      foreach pin [dict keys $listed_pins] {
+        fail "$cell has no signal pin $pin, which the list of used cells names"
+      }
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend spare_registers $inst
+      }
+      continue
+    }
+
     # Pins: outputs open but for the ties, the clock on its domain's tree, reset high, every other input low
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {
@@ -282,6 +350,13 @@ foreach island [lsort [dict keys $spare_cells]] {
   }
 }
 
+# Listed cells that the islands lack
+foreach cell [dict keys $used] {
+  if {$cell ni $used_seen} {
+    fail "$cell is listed as used, but is no spare cell of the island mix"
+  }
+}
+
 # Scan: spare registers out of the chains, every other scan flop in them
 set scan_masters [dict values $scan_twins]
 set scan_flops 0
@@ -354,8 +429,9 @@ if {$farthest_cell eq ""} {
   }
 }
 
-# Revision pairs beside the TAP in the order hi_0 lo_0 hi_1 lo_1 and on, reading version 2h in release 2.0
-set release_version 2
+# Revision pairs beside the TAP in the order hi_0 lo_0 hi_1 lo_1 and on, reading the release's version (2h in release
+# 2.0 unless REVISION_VERSION gives another)
+set release_version [expr {[info exists ::env(REVISION_VERSION)] ? $::env(REVISION_VERSION) : 2}]
 set version 0
 set readable 1
 lassign [spare_setting revision_place] x y

@@ -1,8 +1,9 @@
-# Planted fault of the island check: a copy of a database with one island's tie cut, or with the island removed
+# Planted fault of the island check: a copy of a database with one island's tie cut, the island removed, or one
+# island's multiplexer wired as a metal fix would use it
 
 read_db $::env(ISLAND_FAULT_FROM)
 set block [ord::get_db_block]
-set island spare_07
+set island [expr {$::env(ISLAND_FAULT) in {used wired} ? "spare_02" : "spare_07"}]
 
 set cells {}
 foreach inst [$block getInsts] {
@@ -43,8 +44,29 @@ if {$::env(ISLAND_FAULT) eq "island"} {
   }
   $iterm disconnect
   puts "${island}_nand2_0 A cut from ${island}_low"
+} elseif {$::env(ISLAND_FAULT) in {used wired}} {
+  # Select and one data input on two response bits, the output on a net of its own, the other input left on its tie
+  set mux [$block findInst ${island}_mux2]
+  foreach {pin net_name} {S {u_core.u_emmc.u_cmd.response\[1\]} A0 {u_core.u_emmc.u_cmd.response\[2\]}} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "no net $net_name"
+    }
+    [$mux findITerm $pin] disconnect
+    [$mux findITerm $pin] connect $net
+  }
+  [$mux findITerm X] connect [odb::dbNet_create $block ${island}_mux2_out]
+  puts "${island}_mux2 on response bits 1 and 2, output ${island}_mux2_out"
+
+  # An unused spare on a response bit too
+  if {$::env(ISLAND_FAULT) eq "wired"} {
+    set iterm [[$block findInst ${island}_nand2_0] findITerm A]
+    $iterm disconnect
+    $iterm connect [$block findNet {u_core.u_emmc.u_cmd.response\[2\]}]
+    puts "${island}_nand2_0 A on response bit 2"
+  }
 } else {
-  error "ISLAND_FAULT is tie or island, not $::env(ISLAND_FAULT)"
+  error "ISLAND_FAULT is tie, island, used or wired, not $::env(ISLAND_FAULT)"
 }
 
 write_db $::env(ISLAND_FAULT_DB)
