@@ -433,7 +433,7 @@ $(RELEASE_2_0_CHECKED): $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.gds eco/release_
   scripts/gds_layers.py
 	rm -f $@
 	cd $(FLOW_DIR) && sha256sum --check $(CURDIR)/eco/release_2_0.sha256
-	python3 scripts/gds_layers.py compare $(FLOW_DIR)/7_eco.gds eco/release_2_0_gds.sha256 2>&1 \
+	python3 scripts/gds_layers.py compare $(FLOW_DIR)/7_eco.gds eco/release_2_0_gds.sha256 --processes 4 2>&1 \
 	  | tee $(FLOW_DIR)/release_2_0_gds.log
 	touch $@
 

@@ -281,7 +281,7 @@ needs = ["build/eco/8_eco.v"]
 [[fault]]
 name = "island_tie_cut"
 build = "make -o build/eco/8_eco.odb island-fault ISLAND_FAULT_FROM=build/eco/8_eco.odb ISLAND_FAULT_DB=build/eco/8_eco.odb"
-command = "make -o build/eco/8_eco.odb check-islands"
+command = "make -o build/eco/8_eco.odb -o build/eco/8_1_spares.odb check-islands"
 says = "FAIL spare_07_nand2_0 A is on nothing"
 needs = ["build/eco/8_eco.odb"]
 
@@ -300,6 +300,14 @@ build = "sed -i '/switch_status_error\tadd\t/d' build/eco/branches.txt"
 command = "make -o build/eco/8_2_scratch.odb eco-splice"
 says = "left a pin open"
 needs = ["build/eco/branches.txt"]
+
+# Mask-change list: release 2.1's GDS with one square added on Activ
+[[fault]]
+name = "mask_change_activ"
+build = "make -o build/eco/8_eco.gds mask-fault MASK_FAULT_FROM=build/eco/8_eco.gds MASK_FAULT_GDS=build/eco/mask_fault.gds"
+command = "make mask-changes MASK_GDS=build/eco/mask_fault.gds MASK_LIST=build/eco/mask_fault_changes.txt"
+says = "MASK CHANGES FAIL"
+needs = ["build/eco/8_eco.gds"]
 
 # Release 2.1 is made in the metal layers alone, on wafers of release 2.0 held before metallization: every cell, its
 # place and the clock tree stay, and the layers from Via4 up are release 2.0's
