@@ -4,7 +4,7 @@ Design review
 
 The plan's review worked concrete cases through the plan before design work, and a second reading of the plan and the
 requirements added five cases (R1 to R5). The spare-cell islands and revision bits of release 2.0 had a review of
-their own (S1 to S5). Each row gives the failing case, its severity, what was done, and the testbench run
+their own (S1 to S5), and so did release 2.1's metal-only fix (F1 to F5). Each row gives the failing case, its severity, what was done, and the testbench run
 (``+test=NAME``) or flow run that covers it. A run that is still open is listed in ``signoff/pending``.
 
 Ordinary operation
@@ -266,3 +266,61 @@ Release 2.0
 
 The review also found that the tie net of an island, with about 30 loads, does not trip the fanout check, because
 constant pins are exempt, and that 28 to 32 islands can meet the 300 um rule on this floorplan.
+
+Release 2.1, the metal-only fix
+===============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - F1
+     - The fix reads response bits, so those nets gain a pin. Routing a changed net again from scratch drops its old
+       wiring, and a net with a Metal5 or Via4 segment then changes a frozen layer while its old loads see new
+       delays.
+     - serious
+     - Every changed net keeps its release 2.0 shapes. The new branches are routed on Metal2 to Metal4 in a scratch
+       session where every other net is dont_touch, and only they are spliced into the database. A net that loses a
+       pin loses only that pin's stub.
+     - the scratch stage fails on any other net whose wire moved (none), any old shape left uncovered and any branch
+       piece on Via4 or above; the splice checks each changed net's old metal and pins, and failed once when the
+       branches were left out (planted fault ``splice_branch_left_out``); sign-off's frozen check on the layers
+       from Via4 up, 0 changes, and ``nets_rerouted`` 6 (``closure_2_1``)
+   * - F2
+     - A mask-change list against a rebuilt release 2.0 GDS would pass even if a cell view, the fill script or a tool
+       had changed since release 2.0, because both GDS would carry the change.
+     - serious
+     - Release 2.0's GDS geometry is recorded as a checksum for each layer and datatype from the signed-off build
+       ``closure_2_0``. The rebuilt base is held to it, and release 2.1 is compared with it.
+     - ``make release-2.0-check`` inside ``make signoff`` (checksums of ``7_eco`` and 56 GDS layers); the
+       mask-change list in ``closure_2_1`` and its planted faults (an Activ or GatPoly square, and no change at all)
+   * - F3
+     - After a failed step the host sends a Mass Storage Reset, a core reset. If that reset cleared state 7 and sent
+       CMD48, the count would climb and the step's outcome would not hold.
+     - not a fault
+     - A core reset keeps the identification's result, as the interface document says. The new cases use release
+       1.1's refusal checks.
+     - ``enum`` (CC_ERROR after the 8-bit SDR switch) and ``mbist`` (ERROR after HS_TIMING), each followed by a Mass
+       Storage Reset and checked for state 7, an error count of 1 and no further eMMC command; ``cmdq16``
+       (EXCEPTION_EVENT after the DDR switch does not fail the step); planted fault
+       ``eco2_status_switch_error_only``
+   * - F4
+     - Release 2.1 reads 34B55FFDh, while release 2.0's BSDL expects version 0010, so board test of a 2.1 part fails
+       its IDCODE.
+     - minor
+     - Release 2.1 has its own BSDL file with version 0011.
+     - the BSDL run on release 2.1's final netlist with ``doc/bsdl/kourou_udc_2_1.bsd`` and the ``jtag`` netlist
+       run, both reading 34B55FFDh; planted faults ``revision_bit_jtag`` and ``revision_bit_bsdl`` with bit 2 moved
+       (74B55FFDh) (``closure_2_1``)
+   * - F5
+     - Release 2.1's configuration has a new name but includes the limits file of ``kourou_udc``, which might fail
+       the lock check.
+     - not a fault
+     - Release 1.1's configuration ``kourou_udc_eco1`` did the same, and its whole run and release run passed the
+       lock check.
+     - sign-off's lock check in ``closure_2_1`` and ``release_2_1``, and in CI (``ci_2_1``)

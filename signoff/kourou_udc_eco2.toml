@@ -289,15 +289,15 @@ needs = ["build/eco/8_eco.odb"]
 # of the splice
 [[fault]]
 name = "points_outside_fix"
-build = "echo 'register u_core.u_emmc.u_queue.ready[7]' >> build/eco/points/points.txt"
-command = "make -o build/flow/release_2_0.checked -o build/eco/1_synth.v -o build/flow/1_synth.v eco-spares"
+build = "echo 'register u_core.u_emmc.u_queue.ready[7]' >> build/eco/points/points.txt && rm build/eco/8_1_spares.odb"
+command = "make -o build/flow/release_2_0.checked -o build/eco/points/points.txt eco-spares"
 says = "changed points of the patched synthesis lie outside this fix"
 needs = ["build/eco/points/points.txt"]
 
 [[fault]]
 name = "splice_branch_left_out"
-build = "sed -i '/switch_status_error\tadd\t/d' build/eco/branches.txt"
-command = "make -o build/eco/8_2_scratch.odb eco-splice"
+build = "sed -i '/switch_status_error\tadd\t/d' build/eco/branches.txt && rm build/eco/8_3_splice.odb"
+command = "make -o build/eco/8_2_scratch.odb -o build/eco/branches.txt eco-splice"
 says = "left a pin open"
 needs = ["build/eco/branches.txt"]
 
