@@ -349,9 +349,13 @@ also changes its descriptor's length byte and the directory entry in ``usb_descr
 Hand-off views
 ==============
 
-``make views`` builds the views below into ``build/views`` after the sign-off run, from the routed, sealed and filled
-chip of release 2.0 (``7_eco``), and reads each one back with a tool. The views of releases 1.0 and 1.1 are built the
-same way in a clone of their release commits (README, section Releases). The README's section Hand-off views lists where each comes from and what its check holds it to.
+``make views`` builds the views below into ``build/views/RELEASE`` after the sign-off run, from the routed, sealed and
+filled chip of the release (``build/eco/8_eco`` of release 2.1, ``make RELEASE=2.0 views`` for release 2.0's
+``build/flow/7_eco``), and reads each one back with a tool. It runs after ``make signoff``, because the SPEF files and
+the Liberty models are taken from sign-off's own extraction of the layout, and it stops if that extraction is missing
+or older than the routed DEF. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and a
+check keeps its log in ``checks`` only when it passes. The views of releases 1.0 and 1.1 are built the same way in a
+clone of their release commits (``runs/releases.rst``).
 
 ==============================  ===========================================================================
 view                            contents
@@ -368,10 +372,43 @@ view                            contents
                                 ``build/views``
 pinout                          *kourou-udc pinout*, generated from the routed DEF by ``make pinout`` and
                                 checked by ``make pinout-check``
-BSDL                            ``doc/bsdl/kourou_udc_2_0.bsd`` (one file a release, see Revisions), written
+BSDL                            ``doc/bsdl/kourou_udc_2_1.bsd`` (one file a release, see Revisions), written
                                 by hand and run against the routed netlist by ``make bsdl-check``
 IR and current density          sign-off's ``ir`` folder, and ``make current-density`` on its currents
 ==============================  ===========================================================================
+
+Each view comes from the layout and is read back as follows. The file names are those of release 2.0's ``7_eco``,
+and release 2.1's views come the same way from ``8_eco``.
+
+===================================  ===========================================  ==========================================
+view                                 source                                       read back by
+===================================  ===========================================  ==========================================
+``kourou_udc.gds``                   copy of ``7_eco.gds``, with seal ring and    KLayout (``scripts/check_gds.py``): one
+                                     fill                                         top cell ``kourou_udc``, 2,600 um square
+                                                                                  at the origin, the seal ring at the die
+                                                                                  edge, fill present
+``kourou_udc.lef``                   abstract of the routed database, every       the router in a session of its own
+                                     layer closed over the die                    (``scripts/check_lef.tcl``): outline, the
+                                     (``flow/views.tcl``)                         netlist's 58 ports with their directions,
+                                                                                  four supplies, pins on the bond pads,
+                                                                                  obstructions on every routing layer
+``kourou_udc.v``                     netlist of the routed database with pads     read with each SPEF (below)
+                                     and antenna diodes, without bond pads,
+                                     corners and fill (``flow/views.tcl``)
+``kourou_udc_CORNER.lib``            timing model in functional mode, one corner  the timer (``scripts/check_liberty.tcl``):
+                                     a session, on that corner's SPEF             pins against the netlist's ports, arcs by
+                                     (``flow/timing_model.tcl``)                  kind, an arc into every output
+``kourou_udc_CORNER.spef``           copy of sign-off's extraction                the timer with the netlist
+                                                                                  (``scripts/check_spef.tcl``): every name
+                                                                                  found, every driver annotated except
+                                                                                  those of the bond-pad nets and the open
+                                                                                  outputs of spare and unused revision
+                                                                                  cells, which have no wire
+``constraints/*.sdc``                copy of ``constraints/``, one file a mode    sign-off in every mode, and ``make
+                                     with the files that it sources               constraints``
+===================================  ===========================================  ==========================================
+
+``constraints/func.sdc`` has no ``set_driving_cell``, so the models are written from it as it stands.
 
 Some points matter when the views are used:
 
@@ -382,7 +419,7 @@ Some points matter when the views are used:
 * The 58 port nets run from the bond pad straight into the pad cell's pin, with no wire, so the SPEF has no entry
   for them and the timer reports their drivers as unannotated. Every other net is in the SPEF.
 * The netlist keeps the antenna diodes because the SPEF names their pins. The project's own gate-level runs use
-  ``7_eco.v``, the same netlist without the diodes.
+  the layout's own netlist (``8_eco.v``, ``7_eco.v``), the same netlist without the diodes.
 * The fast model takes its SRAM delays at -55 C (see below).
 
 Figures that rest on SRAM models

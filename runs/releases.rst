@@ -1,0 +1,119 @@
+Releases and their rebuilds
+===========================
+
+Every release is built by ``make signoff`` at its release commit, and its figures of record are those of its whole
+run. This file keeps how each is rebuilt and the figures of the releases before the current one, which the README
+gives.
+
+Rebuilding a release
+--------------------
+
+Each release is rebuilt from its release commit in a clean clone with ``build/`` empty, by ``make signoff
+SIGNOFF_ARGS="--record -j 8"`` there (about two and a half hours), as its whole run of record was made. The record
+that the run writes into ``runs/signoff.csv`` must then equal the release's committed record (the record column
+below: ``git diff RECORD -- runs/signoff.csv`` shows nothing for the release's rows), and ``make release`` runs the
+release bars against it. A plain ``make signoff`` fails its record check at the release commits of 1.1 and 2.0,
+because their records were committed after them: at ``67762b0`` ``runs/signoff.csv`` has no row for
+``kourou_udc_eco1``, and at ``eb2651f`` it holds release 1.0's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 10 24 32 16
+
+   * - release
+     - commit
+     - record
+     - sign-off configuration
+     - verdict of the whole run
+     - layout and IDCODE
+   * - 1.0
+     - ``e6895f3``
+     - ``e6895f3``
+     - ``signoff/kourou_udc.toml``
+     - ``SIGNOFF PASS kourou_udc``, 30 passed (run ``closure``); release run 31 passed
+     - ``build/flow/7_eco``, 04B55FFDh
+   * - 1.1
+     - ``67762b0``
+     - ``8f234cf``
+     - ``signoff/kourou_udc_eco1.toml``
+     - ``SIGNOFF PASS kourou_udc_eco1``, 31 passed (run ``closure_1_1``); release run 32 passed
+     - ``build/eco/8_eco``, 14B55FFDh
+   * - 2.0
+     - ``eb2651f``
+     - ``976e785``
+     - ``signoff/kourou_udc.toml``
+     - ``SIGNOFF PASS kourou_udc``, 30 passed (run ``closure_2_0``); release run 31 passed (run ``release_2_0``)
+     - ``build/flow/7_eco``, 24B55FFDh
+
+At ``e6895f3`` ``make signoff`` builds release 1.0 and signs it off. At ``67762b0`` it rebuilds release 1.0, checks it
+against the checksums of its signed-off build, makes release 1.1 from it by the functional ECO and signs that off
+(``make RELEASE=1.0 signoff`` there signs off release 1.0 instead). Run ``rebuild_1_1`` rebuilt release 1.1 so in
+this round (``make signoff SIGNOFF_ARGS="-j 8"`` in a clean clone of ``67762b0``, 95 minutes): release 1.0's
+``7_eco`` database, DEF, netlist and constraints equalled their checksums, every own check passed on release 1.1's
+layout, and sign-off ended ``SIGNOFF FAIL kourou_udc_eco1 (not signed off): 31 passed; failed: record`` only because
+the clone had no record row; its 19 figures equal release 1.1's committed record. With that record taken into the
+clone, the release bars passed on the same build (``SIGNOFF PASS kourou_udc_eco1: 32 passed``, run
+``rebuild_1_1_release``, ``runs/signoff.rst``). Release 1.0's figures were setup +0.072 ns, shift
++1.120 ns and hold +0.041 ns, clock insertion 2.140 ns and skew 0.326 ns, IR drop at 1.25 times peak power 0.180% on
+VDD and 0.139% on VSS, and 39.8 mW. Release 1.1's were setup +0.151 ns (func, mbist) and +0.109 ns (tap), shift
++1.120 ns and hold +0.041 ns, with 39.5 mW (``runs/signoff.rst``).
+
+Release 1.1's README gave its routed utilization as 51.7%, from ``closure_1_1``'s own check. That check read
+``build/flow/7_eco.odb`` whatever release it was run for, so the figure was release 1.0's (51.68%). Measured on its
+own layout (``build/eco/8_eco.odb`` of the ``closure_1_1`` build), release 1.1 used 51.72% of the core, 1,004,167 um2
+of cells with 818,457 um2 of macros. The check now reads the layout of the release it is run for.
+
+On main, ``make signoff`` rebuilds release 2.0 from the frozen ``rtl/``, ``tb/`` and ``design.json``, holds it to the
+checksums of its signed-off build (``eco/release_2_0.sha256`` for ``7_eco``'s database, DEF, netlist and constraints,
+``eco/release_2_0_gds.sha256`` for its GDS geometry layer by layer, both taken from the ``closure_2_0`` build), and
+then makes and signs off release 2.1 (``release_2_1.rst``). ``make RELEASE=2.0 signoff`` on main runs release 2.0's
+own checks and sign-off on the rebuilt base instead.
+
+Release 2.0's figures
+---------------------
+
+The figures of release 2.0 come from its whole sign-off run ``closure_2_0`` (``make signoff SIGNOFF_ARGS="--record -j
+8"`` from a clean checkout of ``eb2651f`` with ``build/`` empty) and the project's own checks in that run, unless the
+run column names another.
+
+================================================  ====================  ===================  ===========================
+target (specification)                            limit                 measured             run
+================================================  ====================  ===================  ===========================
+core clock setup, slow corner, 5% OCV, 0.26 ns    slack >= 0, and       +0.153 ns (func,     ``closure_2_0`` (sign-off)
+uncertainty (func, mbist, tap)                    release 1.0's         mbist), +0.092 ns
+                                                  +0.072 ns held        (tap)
+hold, every mode, fast corner                     slack >= 0, +0.041    +0.070 ns            ``closure_2_0`` (sign-off)
+                                                  ns held
+scan shift at 25 MHz, slow corner                 slack >= 0, +1.120    +0.618 ns, short of  ``closure_2_0`` (sign-off)
+                                                  ns held               release 1.0's
+core clock insertion from the pad                 3.5 ns at most        2.429 ns             ``closure_2_0`` (own check)
+core clock skew                                   0.6 ns at most        0.451 ns             ``closure_2_0`` (own check)
+core clock trunk width, pad to first buffers      twice the least       twice, 3,344 um      ``closure_2_0`` (own check)
+core utilization, routed                          52%                   51.81%               ``closure_2_0`` (own check)
+spare-cell islands                                28 to 32              30, 7,348 um2        ``closure_2_0`` (own check,
+                                                                                             ``make check-islands``)
+farthest standard cell from an island             300 um                292.9 um             ``closure_2_0`` (own check,
+                                                                                             ``make check-islands``)
+IDCODE version from the revision bits             2h, moved bit caught  2h (24B55FFDh),      ``closure_2_0`` (own checks
+                                                                        3h caught            and sign-off faults)
+signal routing layers                             Metal1 to Metal5      Metal2 to Metal5     ``closure_2_0`` (own check,
+                                                                                             ``make signal-layers``)
+static IR drop at 1.25x peak power                2% per rail           0.184% VDD,          ``closure_2_0``
+                                                                        0.141% VSS           (``make power-integrity``)
+grid current density at 1.25x peak                60% of the LEF limit  20.6% of that        ``closure_2_0``
+                                                                                             (``make power-integrity``)
+DRC of the sealed, filled GDS, extra rules and    clean                 clean                ``closure_2_0`` (sign-off)
+density
+LVS                                               clean                 clean                ``closure_2_0`` (sign-off)
+gate-level runs, synthesized and final            pass                  24 of 24             ``closure_2_0`` (sign-off)
+bulk packets per microframe, sustained workload   13 at least           30.50                ``closure_2_0`` (sign-off)
+workload power, slow corner                       reported              39.4 mW              ``closure_2_0`` (sign-off)
+cells (estimate, ceiling 62,000)                  about 31,000          34,264 at TAGS = 16  ``closure_2_0`` (sign-off)
+die area                                          6.76 mm2 at most      6.76 mm2             ``closure_2_0`` (sign-off)
+router violations                                 0                     0                    ``closure_2_0`` (sign-off)
+memory BIST and boundary scan on the final        pass, IDCODE          pass, 24B55FFDh      ``closure_2_0`` (own checks)
+netlist, BSDL run on the final netlist            24B55FFDh
+line and branch coverage of the RTL               90%                   95.7% and 92.7%      ``closure_2_0`` (sign-off)
+mutants caught (all, control logic)               26 of 30, 14 of 20    29 of 30, 19 of 20   ``closure_2_0`` (sign-off)
+CI wall time                                      20 minutes            13 minutes           ``.ci/run`` at ``b17068c``
+================================================  ====================  ===================  ===========================
