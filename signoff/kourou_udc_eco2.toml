@@ -304,8 +304,8 @@ needs = ["build/eco/branches.txt"]
 # Mask-change list: release 2.1's GDS with one square added on Activ
 [[fault]]
 name = "mask_change_activ"
-build = "make -o build/eco/8_eco.gds mask-fault MASK_FAULT_FROM=build/eco/8_eco.gds MASK_FAULT_GDS=build/eco/mask_fault.gds"
-command = "make mask-changes MASK_GDS=build/eco/mask_fault.gds MASK_LIST=build/eco/mask_fault_changes.txt"
+build = "make -o build/eco/8_eco.gds mask-fault MASK_FAULT_FROM=build/eco/8_eco.gds MASK_FAULT_GDS=build/eco/mask_fault.gds && mv build/eco/mask_fault.gds build/eco/8_eco.gds"
+command = "make -o build/eco/8_eco.gds mask-changes"
 says = "MASK CHANGES FAIL"
 needs = ["build/eco/8_eco.gds"]
 
