@@ -37,3 +37,22 @@ kourou_udc_eco1,setup_slack_ns,0.108908
 kourou_udc_eco1,synth_cells,34332
 kourou_udc_eco1,timed_endpoints,105528
 kourou_udc_eco1,wire_length_um,4.26927e+06
+kourou_udc_eco2,bench_bulk_packets_per_microframe,30.5
+kourou_udc_eco2,bench_data_packets_per_microframe,7.75
+kourou_udc_eco2,bench_emmc_sectors_per_microframe,7.63
+kourou_udc_eco2,bench_workload_end_ns,4.28473e+06
+kourou_udc_eco2,bench_workload_start_ns,3.28473e+06
+kourou_udc_eco2,cell_area_um2,1.00748e+06
+kourou_udc_eco2,core_area_um2,3.52417e+06
+kourou_udc_eco2,die_area_um2,6.76e+06
+kourou_udc_eco2,excepted_endpoints,3602
+kourou_udc_eco2,exceptions,37
+kourou_udc_eco2,hold_slack_ns,0.069932
+kourou_udc_eco2,max_delays_ns,139.475
+kourou_udc_eco2,multicycles,3
+kourou_udc_eco2,period_ns,8.695
+kourou_udc_eco2,power_mw,39.409
+kourou_udc_eco2,setup_slack_ns,0.091728
+kourou_udc_eco2,synth_cells,34291
+kourou_udc_eco2,timed_endpoints,105530
+kourou_udc_eco2,wire_length_um,4.23578e+06
