@@ -290,7 +290,7 @@ Release 2.1, the metal-only fix
      - the scratch stage fails on any other net whose wire moved (none), any old shape left uncovered and any branch
        piece on Via4 or above; the splice checks each changed net's old metal and pins, and failed once when the
        branches were left out (planted fault ``splice_branch_left_out``); sign-off's frozen check on the layers
-       from Via4 up, 0 changes, and ``nets_rerouted`` 6 (``closure_2_1``)
+       from Via4 up, 0 changes, and ``nets_rerouted`` 6 (``closure_2_1b``)
    * - F2
      - A mask-change list against a rebuilt release 2.0 GDS would pass even if a cell view, the fill script or a tool
        had changed since release 2.0, because both GDS would carry the change.
@@ -298,7 +298,7 @@ Release 2.1, the metal-only fix
      - Release 2.0's GDS geometry is recorded as a checksum for each layer and datatype from the signed-off build
        ``closure_2_0``. The rebuilt base is held to it, and release 2.1 is compared with it.
      - ``make release-2.0-check`` inside ``make signoff`` (checksums of ``7_eco`` and 56 GDS layers); the
-       mask-change list in ``closure_2_1`` and its planted faults (an Activ or GatPoly square, and no change at all)
+       mask-change list in ``closure_2_1b`` and its planted faults (an Activ or GatPoly square, and no change at all)
    * - F3
      - After a failed step the host sends a Mass Storage Reset, a core reset. If that reset cleared state 7 and sent
        CMD48, the count would climb and the step's outcome would not hold.
@@ -316,11 +316,11 @@ Release 2.1, the metal-only fix
      - Release 2.1 has its own BSDL file with version 0011.
      - the BSDL run on release 2.1's final netlist with ``doc/bsdl/kourou_udc_2_1.bsd`` and the ``jtag`` netlist
        run, both reading 34B55FFDh; planted faults ``revision_bit_jtag`` and ``revision_bit_bsdl`` with bit 2 moved
-       (74B55FFDh) (``closure_2_1``)
+       (74B55FFDh) (``closure_2_1b``)
    * - F5
      - Release 2.1's configuration has a new name but includes the limits file of ``kourou_udc``, which might fail
        the lock check.
      - not a fault
      - Release 1.1's configuration ``kourou_udc_eco1`` did the same, and its whole run and release run passed the
        lock check.
-     - sign-off's lock check in ``closure_2_1`` and ``release_2_1``, and in CI (``ci_2_1``)
+     - sign-off's lock check in ``closure_2_1b`` and ``release_2_1``, and in CI (``ci_2_1``)

@@ -143,7 +143,7 @@ were (see the tries below).
 Timing against release 2.0
 --------------------------
 
-Sign-off's timing of release 2.1 (``closure_2_1``) equals release 2.0's (``closure_2_0``) to the picosecond:
+Sign-off's timing of release 2.1 (``closure_2_1b``) equals release 2.0's (``closure_2_0``) to the picosecond:
 
 ================  ==============  ==============
 figure            release 2.0     release 2.1
@@ -158,6 +158,20 @@ hold              +0.070 ns       +0.070 ns
 The new paths are far from binding. Through ``switch_status_error`` the worst setup slack is 4.14 ns and the worst
 hold slack 0.71 ns on the final stage's own extraction. Through the check's input in release 2.0 they were 6.10 and
 0.44 ns on sign-off's parasitics of ``closure_2_0``.
+
+Sign-off
+--------
+
+The whole run ``closure_2_1b`` (``make signoff SIGNOFF_ARGS="--record -j 14"`` from a clean clone of ``91987f8``,
+97 minutes) ended ``SIGNOFF PASS kourou_udc_eco2: 31 passed; not applicable: rebuilt, levels, record``, with every
+own check passing on release 2.1's layout, and the release run ``release_2_1`` on the same build, in a checkout of
+the record commit ``125c492``, ended ``SIGNOFF PASS kourou_udc_eco2: 32 passed; not applicable: rebuilt, levels``
+(``signoff.rst``). DRC and LVS of the sealed, filled GDS are clean in both.
+
+The first whole run ``closure_2_1`` (``c1622ae``, 126 minutes) ended ``SIGNOFF FAIL kourou_udc_eco2`` with 30 passed
+and its faults check failed: the fault ``mask_change_activ`` planted its Activ square into a GDS that only the fault's
+own build made, so its command did not read the planted copy. The fault now plants the square into ``8_eco.gds``
+itself; on that run's build it passed clean and failed with the square. ``closure_2_1b`` then passed it.
 
 Tries that failed
 -----------------

@@ -44,6 +44,12 @@ because their records were committed after them: at ``67762b0`` ``runs/signoff.c
      - ``signoff/kourou_udc.toml``
      - ``SIGNOFF PASS kourou_udc``, 30 passed (run ``closure_2_0``); release run 31 passed (run ``release_2_0``)
      - ``build/flow/7_eco``, 24B55FFDh
+   * - 2.1
+     - ``91987f8``
+     - ``125c492``
+     - ``signoff/kourou_udc_eco2.toml``
+     - ``SIGNOFF PASS kourou_udc_eco2``, 31 passed (run ``closure_2_1b``); release run 32 passed (run ``release_2_1``)
+     - ``build/eco/8_eco``, 34B55FFDh
 
 At ``e6895f3`` ``make signoff`` builds release 1.0 and signs it off. At ``67762b0`` it rebuilds release 1.0, checks it
 against the checksums of its signed-off build, makes release 1.1 from it by the functional ECO and signs that off

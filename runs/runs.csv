@@ -44,3 +44,9 @@ release_2_0,release_2_0.rst,sign-off (release),0.092,0.000,0.070,,0,1007480,sign
 views_2_0,release_2_0.rst,views,,,,,,,make views on the closure_2_0 build: GDS; LEF; netlist; Liberty and SPEF at three corners each written in a session of its own; every read-back check passes; the SPEF check counts 394 open outputs of spare and unused revision cells
 rebuild_1_1,signoff.rst,sign-off,0.109,0.000,0.041,,0,1004167,make signoff SIGNOFF_ARGS=-j 8 in a clean clone of 67762b0 in 95 minutes; release 1.0 rebuilt to its checksums; release 1.1 made by the functional ECO; every own check passes; SIGNOFF FAIL kourou_udc_eco1 31 passed; only record failed as the clone has no kourou_udc_eco1 row; its 19 figures equal the committed record
 rebuild_1_1_release,signoff.rst,sign-off (release),0.109,0.000,0.041,,0,1004167,signoff run --release -j 8 on the rebuild_1_1 build with runs/signoff.csv from 8f234cf in 67 minutes; SIGNOFF PASS kourou_udc_eco1 32 passed
+rebuild_2_0,release_2_1.rst,flow,,,,,,,make build/flow/7_eco.gds in a clean clone of main at 8929f16 (release 2.0's frozen sources and flow) in 15 minutes; 7_eco database DEF netlist and constraints equal to the closure_2_0 build's checksums
+eco_2_1,release_2_1.rst,metal-only fix,0.153,0.000,0.070,,0,1007480,stages 8_1_spares to 8_eco on the rebuilt release 2.0 in about 10 s; spare_02_mux2 used; 6 nets changed; 958 um of branches on Metal2 to Metal4; no other net moved; router check and antennas clean; sign-off timing equal to release 2.0's
+ci_2_1,signoff.rst,CI,,,,,,,.ci/run on a clean clone of b9b58d8 with an empty HOME beside a rebuild of release 2.0's flow; passed in 9 minutes 42 s; mutants 475 s; bench runs 148 s together; on release 2.1's patched sources
+closure_2_1,release_2_1.rst,sign-off,0.092,0.000,0.070,,0,1007480,make signoff from a clean checkout at c1622ae in 126 minutes; SIGNOFF FAIL kourou_udc_eco2 30 passed; only faults failed: the mask_change_activ fault's command read a GDS that only its build made; release 2.0 rebuilt to its checksums and 56 GDS layers; every own check passes; 10 mask layers changed within Metal1 to Metal4 and Via1 to Via3
+closure_2_1b,release_2_1.rst,sign-off,0.092,0.000,0.070,,0,1007480,make signoff SIGNOFF_ARGS=--record -j 14 from a clean clone of 91987f8 in 97 minutes; SIGNOFF PASS kourou_udc_eco2 31 passed; release 2.0 rebuilt to its checksums and 56 GDS layers; every own check passes on release 2.1's layout; 10 mask layers changed within Metal1 to Metal4 and Via1 to Via3; frozen 0 cells changed and 6 nets rerouted
+release_2_1,release_2_1.rst,sign-off (release),0.092,0.000,0.070,,0,1007480,make release (signoff run --release -j 14) on the closure_2_1b build in a checkout of 125c492 in 61 minutes; SIGNOFF PASS kourou_udc_eco2 32 passed; record 21 of 21

@@ -1,6 +1,62 @@
 Whole sign-off of the routed chip
 =================================
 
+Release 2.1, run ``closure_2_1b``
+---------------------------------
+
+Run ``closure_2_1b`` is ``make signoff SIGNOFF_ARGS="--record -j 14"`` from a clean clone of ``91987f8`` with
+``build/`` empty (97 minutes, from 09:45 to 11:22). It rebuilt release 2.0 from the frozen sources through its GDS,
+found ``7_eco``'s database, DEF, netlist and constraints equal to ``eco/release_2_0.sha256`` and the GDS's 56 layers
+equal to ``eco/release_2_0_gds.sha256``, made release 2.1 by the metal-only stages (``release_2_1.rst``), listed the
+changed masks, ran every own check on release 2.1's layout and the sign-off command on
+``signoff/kourou_udc_eco2.toml``. The last line::
+
+    SIGNOFF PASS kourou_udc_eco2: 31 passed; not applicable: rebuilt, levels, record
+
+Its 19 figures went to ``runs/signoff.csv`` (commit ``125c492``).
+
+==============  ==========================================================================================
+check           result
+==============  ==========================================================================================
+slack           84 of 84: setup +0.153 ns (slow, func and mbist), +0.092 ns (tap), +0.618 ns (shift), hold
+                +0.070 ns (fast, every mode), release 2.0's to the picosecond
+frozen          13 of 13 against release 2.0's rebuilt ``7_eco`` DEF: base layers, placement, ports, pins, pin
+                order, outline, clock tree and each layer from Via4 to TopMetal2, 0 changes each
+goals           cells added, removed, resized and moved 0 each (0 at most), nets rerouted 6 (50 at most),
+                bulk packets 30.50 per microframe (13 at least), die 6.76 mm2 (6.76 at most)
+drc             pass: 863 rules and density; the 1,026 Pad.fR markers where the kit's bond pad meets its own
+                I/O cell, noted and not counted, as in the releases before
+lvs             26 of 26
+equiv, rtl      pass: the final netlist against the patched synthesis and against the patched RTL
+ir              VDD 0.149% (1.60 mV) and VSS 0.113% at the workload's power, against 1.6%
+power           39.4 mW at the slow corner over the workload window, 0.77 mW of it in the SRAMs by their
+                counted accesses, 19.4 mW in the pads
+gatesim         24 of 24, the patched synthesis and the final netlist, three random starts and all ones
+mutants         29 of 30 caught, and 19 of 20 in control logic; survivors 23 and 95
+coverage        95.7% of lines, 92.7% of branches
+faults          19 of 19, among them the fix's own: two host faults, the changed points outside the fix, a
+                branch left out of the splice, an Activ square in the GDS and revision bit 2 moved
+bench           17 of 17; the twelve runs took 136 s in this check
+others          lock, design, size, structure, crossings, placement, macros, grid, routing, antenna,
+                corners, parasitics, electrical, clocks, sdc, constrained, exceptions pass
+==============  ==========================================================================================
+
+The own checks in the same run all passed on release 2.1's layout: core clock insertion 2.429 ns and skew 0.451 ns,
+four trunk nets at the rule's width, scan shift through eight chains of 1,136 and 1,137 flops, the X check on the
+patched RTL and the netlist, memory BIST and boundary scan on the final netlist, the BSDL run with
+``doc/bsdl/kourou_udc_2_1.bsd`` (IDCODE 34B55FFDh), the pinout, utilization 51.81%, signal layers, the islands with
+one used spare listed and revision bits 3h, current density (20.6% of the 60% limit at worst, on a Metal1 rail) and
+power integrity (IR at 1.25 times 0.184% on VDD and 0.141% on VSS).
+
+The release run ``release_2_1`` (``make release``, ``signoff run signoff/kourou_udc_eco2.toml --release -j 14 --out
+build/release/2.1``) ran on the same build in a checkout of the record commit ``125c492``, from 11:37 to 12:37. Its
+last line::
+
+    SIGNOFF PASS kourou_udc_eco2: 32 passed; not applicable: rebuilt, levels
+
+Its record check found the 21 figures of ``closure_2_1b`` again. The first whole run ``closure_2_1``, at ``c1622ae``,
+failed on its faults check alone (``release_2_1.rst``).
+
 Release 2.0, run ``closure_2_0``
 --------------------------------
 
