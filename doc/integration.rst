@@ -170,8 +170,8 @@ Revisions
 Every release shares the pinout, the pad ring and the outline. Release 1.1 was made as an ECO on release 1.0's routed
 chip and differs from it only in a few hundred cells of the eMMC host and the TAP. Release 2.0 is a new layout of
 release 1.1's function on the same floorplan, with spare-cell islands and metal-programmable revision bits added, and
-is the base for later fixes in the metal layers alone. Release 2.1 is the first such fix. Software and testers tell
-the releases apart by the IDCODE's version field:
+is the base for later fixes in the metal layers alone. Release 2.1 is the first such fix. Release 3.0, the 125 MHz
+speed grade, is a new layout of release 2.1's function. Software and testers tell the releases apart by the IDCODE's version field:
 
 ========  ===========  =====================================================  ==============================
 release   IDCODE       change                                                 BSDL
@@ -185,6 +185,8 @@ release   IDCODE       change                                                 BS
 2.1       34B55FFDh    the status read after each switch also fails the       ``doc/bsdl/kourou_udc_2_1.bsd``
                        step on the queue's error mask (ERROR, CC_ERROR and
                        five more bits); a fix in Metal1 to Metal4 alone
+3.0       44B55FFDh    release 2.1's function in the sources, as the base of  ``doc/bsdl/kourou_udc_3_0.bsd``
+                       the 125 MHz speed grade; not yet laid out
 ========  ===========  =====================================================  ==============================
 
 Each revision has its own BSDL file, which differ only in the version bits of IDCODE_REGISTER. A file with the
@@ -197,7 +199,8 @@ the CMD13 after HS_TIMING at 399 kHz) and then behaves exactly as release 1.0. A
 release 1.1 in eMMC state 7, where release 1.0 went on in a mode that the device had not taken. Release 2.0 behaves
 as release 1.1 at every pin except in its IDCODE. Release 2.1 behaves as release 2.0 except with a device that
 reports an error bit of the mask E4380000h in the status after a switch, which release 2.0 took as good and release
-2.1 treats as a refused switch (state 7).
+2.1 treats as a refused switch (state 7). Release 3.0 holds release 2.1's function in its sources and behaves as
+release 2.1 at every pin except in its IDCODE and its core clock rate.
 
 Metal-only fixes
 ================
