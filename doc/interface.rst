@@ -86,6 +86,28 @@ every output        board                8 pF load
 every input         board                transition up to 3.5 ns
 ==================  ===================  =====================================================================
 
+Core clock rate
+===============
+
+The chip is built for one core clock period, which the RTL holds in ``udc_pkg::CORE_PERIOD_NS``: 8.695 ns (115 MHz)
+for releases up to 3.0, and 8.000 ns (125 MHz) for the speed grade. A timer that the interface fixes in time is counted
+in core cycles from that period by the rules below, where f is the core clock rate in whole megahertz, 1000 divided by
+the period in ns and rounded to the nearest integer. Rounding to the whole megahertz keeps the counts exact at the
+nominal rate (57,500 is 500 us at 115 MHz, where 500 us / 8.695 ns would give 57,504).
+
+======================================  ===============================================  ===================  ===================
+value                                   rule                                             8.695 ns (f = 115)   8.000 ns (f = 125)
+======================================  ===============================================  ===================  ===================
+identification clock divide N           the smallest even N with f / N at most 400 kHz   288 (399.3 kHz)      314 (398.1 kHz)
+lost-ACK timeout at reset (03h)         500 us, that is 500 f                            57,500 (E09Ch)       62,500 (F424h)
+transfer clock                          f / 4                                            28.75 MHz            31.25 MHz
+======================================  ===============================================  ===================  ===================
+
+Every other count in this document is fixed in core cycles and holds at either period (the 4-cycle Mass Storage
+Reset, the 16 cycles of ``utmi_suspend_n`` before a resume is taken, the 128 cycles between status polls, the
+1,024 cycles of ``utmi_reset``, the 5,120 cycles of a BIST group). The times given beside them are at 115 MHz. Counts of
+``utmi_clk`` or ``emmc_clk`` cycles do not depend on the core period.
+
 USB device
 ==========
 
@@ -311,7 +333,8 @@ address  name                  access  reset     content
                                                  ``ddr_enable``, bits 15:3 read 0
 02h      queue cap             RW      0020h     bits 5:0 largest number of device tasks in the eMMC queue,
                                                  0 for no cap of its own
-03h      lost-ACK timeout      RW      E09Ch     core cycles (57,500 at reset, 500 us), 0 turns the timer off
+03h      lost-ACK timeout      RW      E09Ch     core cycles, 500 us at reset (57,500 at 8.695 ns, see Core
+                                                 clock rate), 0 turns the timer off
 04h      status                RO      note 1    bit 0 ``strap_write_protect``, bits 3:1 ``strap_product_id``,
                                                  bits 7:4 eMMC state, bits 15:8 read 0
 05h      queue depth           RO      0000h     bits 5:0 effective device queue depth, 0 until the eMMC bus
@@ -840,7 +863,7 @@ instruction      opcode  data register                length  effect
 ===============  ======  ===========================  ======  =====================================================
 EXTEST           00000   boundary                     103     the boundary update stage drives every output and
                                                               enable
-IDCODE           00001   device identification        32      reads 34B55FFDh
+IDCODE           00001   device identification        32      reads 44B55FFDh
 SAMPLE/PRELOAD   00010   boundary                     103     pins captured, update stage loaded, function kept
 CLAMP            00011   bypass                       1       the update stage drives the pads, as in EXTEST
 SCAN_MODE        01000   bypass                       1       test mode (see Scan mode). Private
