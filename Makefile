@@ -102,30 +102,12 @@ eco: $(FLOW_DIR)/7_eco.odb
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb $(ECO_SPEF) flow/eco.tcl flow/scenes.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
 	$(PNR) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/7_eco.log
 
-# The chip that the own checks, the views and sign-off read: release 2.1, release 2.0's routed chip after the
-# metal-only fix, unless RELEASE=2.0 is given
-RELEASE ?= 2.1
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ifeq ($(RELEASE),2.0)
-  LAYOUT := $(FLOW_DIR)/7_eco
-  SIGNOFF_CONFIG := signoff/kourou_udc.toml
-  SOURCES_READY :=
-  SOURCE_ROOT :=
-  BSDL ?= doc/bsdl/kourou_udc_2_0.bsd
-  REVISION_FAULT_BIT := 0
-  REVISION_VERSION := 2
-else ifeq ($(RELEASE),2.1)
-  LAYOUT := $(ECO_DIR)/8_eco
-  SIGNOFF_CONFIG := signoff/kourou_udc_eco2.toml
-  SOURCES_READY := $(ECO_SRC)/applied
-  SOURCE_ROOT := $(ECO_SRC)/
-  BSDL ?= doc/bsdl/kourou_udc_2_1.bsd
-  REVISION_FAULT_BIT := 2
-  REVISION_VERSION := 3
-else
-  $(error RELEASE is 2.0 or 2.1, not $(RELEASE))
-endif
+# The chip that the own checks, the views and sign-off read
+LAYOUT := $(FLOW_DIR)/7_eco
+SIGNOFF_CONFIG := signoff/kourou_udc.toml
+BSDL ?= doc/bsdl/kourou_udc_3_0.bsd
+REVISION_FAULT_BIT := 0
+REVISION_VERSION := 4
 SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # GDS with the kit's cell layouts, seal ring and fill
@@ -135,7 +117,7 @@ gds: $(FLOW_DIR)/7_eco.gds
 $(FLOW_DIR)/sealring.gds:
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
 	  -rd width=$(DIE_UM) -rd height=$(DIE_UM) -rd output=$@ 2>&1 | tee $(FLOW_DIR)/sealring.log
-$(FLOW_DIR)/7_eco.gds $(ECO_DIR)/8_eco.gds: %.gds: %.odb $(FLOW_DIR)/sealring.gds scripts/gds.py scripts/fill.py
+$(FLOW_DIR)/7_eco.gds: %.gds: %.odb $(FLOW_DIR)/sealring.gds scripts/gds.py scripts/fill.py
 	python3 scripts/gds.py $*.def $(FLOW_DIR)/sealring.gds $*_merged.gds 2>&1 | tee $*_gds.log
 	python3 scripts/fill.py $*_merged.gds $@ 2>&1 | tee -a $*_gds.log
 
@@ -146,15 +128,13 @@ clock-check: $(LAYOUT).odb scripts/clock_check.tcl scripts/clock_trunk.py
 	python3 scripts/clock_trunk.py $(TECH_LEF) $(LAYOUT).def 2>&1 | tee $(OWN_DIR)/clock_trunk.log
 
 # The project's own checks on the routed design, with their logs in build/owncheck
-OWN_DIR := build/owncheck/$(RELEASE)
+OWN_DIR := build/owncheck
 KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS := $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT_VIEWS)/sg13g2_io/verilog/sg13g2_io.v $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-CHECK_RTL = $(addprefix $(SOURCE_ROOT),$(RTL_FILES))
-CHECK_BENCH = $(addprefix $(SOURCE_ROOT),$(BENCH_FILES))
 GATE_NETLIST ?= $(LAYOUT).v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 NETLIST_RUNS := mbist jtag
@@ -169,19 +149,19 @@ scan-check: $(GATE_NETLIST) $(SCAN_CHAINS) tests/scan_shift_tb.sv tb/jtag_driver
 	grep -q '^SCAN PASS' $(OWN_DIR)/scan_check.log
 
 # No pad drive or enable unknown once reset has acted, from X, on the RTL and on the routed netlist
-x-check: $(SOURCES_READY) $(GATE_NETLIST) tests/x_check_tb.sv
+x-check: $(GATE_NETLIST) tests/x_check_tb.sv
 	mkdir -p $(OWN_DIR)
-	$(call SIM_RTL,x_check_tb,$(CELL_MODELS) $(CHECK_RTL) tests/x_check_tb.sv $(X_CHECK_ARGS)) 2>&1 | tee $(OWN_DIR)/x_check_rtl.log
+	$(call SIM_RTL,x_check_tb,$(CELL_MODELS) $(RTL_FILES) tests/x_check_tb.sv $(X_CHECK_ARGS)) 2>&1 | tee $(OWN_DIR)/x_check_rtl.log
 	grep -q '^X CHECK PASS' $(OWN_DIR)/x_check_rtl.log
 	$(call SIM_GATES,x_check_tb,$(CELL_MODELS) $(GATE_NETLIST) tests/x_check_tb.sv $(X_CHECK_ARGS)) 2>&1 \
 	  | tee $(OWN_DIR)/x_check_netlist.log
 	grep -q '^X CHECK PASS' $(OWN_DIR)/x_check_netlist.log
 
 # The testbench's memory BIST and boundary-scan runs on the routed netlist, at zero delay
-netlist-bench: $(GATE_NETLIST) $(SOURCES_READY)
+netlist-bench: $(GATE_NETLIST)
 	mkdir -p $(OWN_DIR)
 	for test in $(NETLIST_RUNS); do \
-	  $(call SIM_GATES,kourou_udc_tb,$(CELL_MODELS) $(GATE_NETLIST) $(CHECK_BENCH) +test=$$test +period_ns=8.695) 2>&1 \
+	  $(call SIM_GATES,kourou_udc_tb,$(CELL_MODELS) $(GATE_NETLIST) $(BENCH_FILES) +test=$$test +period_ns=8.695) 2>&1 \
 	    | tee $(OWN_DIR)/netlist_$$test.log; \
 	  grep -q '^BENCH PASS' $(OWN_DIR)/netlist_$$test.log; \
 	  if grep -q 'BENCH FAIL' $(OWN_DIR)/netlist_$$test.log; then exit 1; fi; \
@@ -254,7 +234,7 @@ current-density: scripts/current_density.py
 # and SPEF at each corner and the constraints of every mode, each read back by a tool. The SPEF files are sign-off's
 # own extraction of $(LAYOUT), so the views follow the sign-off run.
 .PHONY: views
-VIEWS_DIR := build/views/$(RELEASE)
+VIEWS_DIR := build/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 VIEW_NETLIST := $(VIEWS_DIR)/kourou_udc.v
@@ -329,7 +309,7 @@ current-sample:
 # runs after the sign-off command. The grid is solved by OpenROAD, which sign-off runs, because the router's own solver
 # lumps the Metal1 rails into far fewer segments and its figures cannot be set beside sign-off's.
 .PHONY: power-integrity
-POWER_DIR := build/power_integrity/$(RELEASE)
+POWER_DIR := build/power_integrity
 SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 PAD_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(BOND_LEF)
 power-integrity: scripts/power_integrity.py scripts/ir_drop.tcl scripts/current_density.py $(SIGNOFF_CONFIG)
@@ -355,7 +335,7 @@ layout-picture: $(LAYOUT).odb scripts/picture.tcl
 	PICTURE_DEF=$(LAYOUT).def PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl
 
 # Sign-off's lock, design, testbench, mutant and coverage checks; items listed in signoff/pending leave it open, not failed
-bench: $(SOURCES_READY)
+bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # Continuous integration: the bench checks, then the flow through placement with its constraint check in every mode,
@@ -366,11 +346,9 @@ ci: bench detail constraints equiv early check-floorplan
 model:
 	$(MAKE) -C model
 
-# The project's own checks on the routed, sealed and filled layout, then the whole sign-off. Release 2.1 adds release
-# 2.0's checksums, the changed masks, the equivalence proof against the patched RTL and the counts of its changes.
+# The project's own checks on the routed, sealed and filled layout, then the whole sign-off
 SIGNOFF_ARGS ?=
-FIX_CHECKS := $(if $(filter 2.1,$(RELEASE)),release-2.0-check mask-changes eco-equiv eco-counts)
-signoff: $(LAYOUT).gds $(FIX_CHECKS) clock-check scan-check x-check netlist-bench bsdl-check pinout-check \
+signoff: $(LAYOUT).gds clock-check scan-check x-check netlist-bench bsdl-check pinout-check \
   utilization-check signal-layers check-islands
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; $(MAKE) current-density || status=1; \
 	  $(MAKE) power-integrity || status=1; exit $$status
@@ -378,7 +356,7 @@ signoff: $(LAYOUT).gds $(FIX_CHECKS) clock-check scan-check x-check netlist-benc
 # The release bars on the same build, after make signoff
 .PHONY: release
 release:
-	signoff run $(SIGNOFF_CONFIG) --release --out build/release/$(RELEASE)
+	signoff run $(SIGNOFF_CONFIG) --release --out build/release
 
 versions:
 	$(TOOL_VERSIONS)
@@ -386,96 +364,8 @@ versions:
 clean:
 	rm -rf $(FLOW_DIR)
 
-# Release 2.1: the metal-only fix on release 2.0's routed chip
-#
-# Release 2.0 is rebuilt from the frozen sources and held to the checksums of its signed-off build (closure_2_0) before
-# anything else: its routed database, DEF, netlist and constraints, and its GDS geometry layer by layer. The patched RTL
-# is synthesized to find the changed logic and for the equivalence proof. The change then goes onto a spare cell in
-# the netlist, its new branches are routed in a scratch session with every other shape held, and they are spliced into
-# the database. No cell is added, removed, resized or moved.
-ECO_START := $(FLOW_DIR)/7_eco
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_LAYOUT := $(ECO_DIR)/8_eco
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-SPARES_USED := $(ECO_DIR)/spares_used.txt
-
-# The RTL and testbench with the fix's patches applied, in a copy
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/applied
-$(ECO_SRC)/applied: $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES)
-	test -n "$(ECO_PATCHES)" || { echo "no patches in eco/" >&2; exit 1; }
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch; done
-	touch $@
-
-# Synthesis of the patched RTL with the release's script and constraints
-.PHONY: eco-synth
-eco-synth: $(ECO_DIR)/1_synth.v
-$(ECO_DIR)/1_synth.v: $(ECO_SRC)/applied $(CONSTRAINTS) tools/synth.tcl
-	mkdir -p $(ECO_DIR)/reports
-	rm -rf $(ECO_DIR)/synth_stages
-	$(SYNTH) $@ $(ECO_DIR)/synth_stages $(ECO_DIR)/reports constraints/func.sdc $(ECO_RTL_FILES) 2>&1 | tee $(ECO_DIR)/1_synth.log
-
-# Compare points whose logic differs between the release's synthesis and the patched one
-.PHONY: eco-points
-eco-points: $(ECO_DIR)/points/points.txt
-$(ECO_DIR)/points/points.txt: $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v tools/eco_points.sh scripts/core_netlist.py
-	tools/eco_points.sh $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_DIR)/points $(ECO_SRC)/rtl 2>&1 \
-	  | tee $(ECO_DIR)/points.log
-
-# Release 2.0's routed chip, rebuilt, against the checksums of its signed-off build
-RELEASE_2_0_CHECKED := $(FLOW_DIR)/release_2_0.checked
-.PHONY: release-2.0-check
-release-2.0-check: $(RELEASE_2_0_CHECKED)
-$(RELEASE_2_0_CHECKED): $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.gds eco/release_2_0.sha256 eco/release_2_0_gds.sha256 \
-  scripts/gds_layers.py
-	rm -f $@
-	cd $(FLOW_DIR) && sha256sum --check $(CURDIR)/eco/release_2_0.sha256
-	python3 scripts/gds_layers.py compare $(FLOW_DIR)/7_eco.gds eco/release_2_0_gds.sha256 --processes 4 2>&1 \
-	  | tee $(FLOW_DIR)/release_2_0_gds.log
-	touch $@
-
-# The fix in the netlist: the spare cell of the nearest island, its pins joined, and the stubs of pins that leave a net
-.PHONY: eco-spares eco-scratch eco-splice eco-final eco-gds
-eco-spares: $(ECO_DIR)/8_1_spares.odb
-$(ECO_DIR)/8_1_spares.odb $(SPARES_USED) &: $(RELEASE_2_0_CHECKED) $(ECO_DIR)/points/points.txt flow/spare_fix.tcl \
-  flow/wires.tcl $(FLOW_SCRIPTS)
-	mkdir -p $(ECO_DIR)/reports
-	ECO_DIR=$(ECO_DIR) $(PNR) flow/spare_fix.tcl 2>&1 | tee $(ECO_DIR)/8_1_spares.log
-
-# The new branches, routed with every other shape held
-eco-scratch: $(ECO_DIR)/8_2_scratch.odb
-$(ECO_DIR)/8_2_scratch.odb $(ECO_DIR)/branches.txt &: $(ECO_DIR)/8_1_spares.odb flow/spare_route.tcl flow/wires.tcl \
-  $(FLOW_SCRIPTS)
-	ECO_DIR=$(ECO_DIR) $(PNR) flow/spare_route.tcl 2>&1 | tee $(ECO_DIR)/8_2_scratch.log
-
-# The branches in the fix's database, each changed net checked to keep its old metal and join its pins
-eco-splice: $(ECO_DIR)/8_3_splice.odb
-$(ECO_DIR)/8_3_splice.odb: $(ECO_DIR)/8_2_scratch.odb $(ECO_DIR)/branches.txt flow/spare_splice.tcl flow/wires.tcl \
-  $(FLOW_SCRIPTS)
-	ECO_DIR=$(ECO_DIR) $(PNR) flow/spare_splice.tcl 2>&1 | tee $(ECO_DIR)/8_3_splice.log
-
-# Final views of release 2.1; its GDS is made as release 2.0's, by the rule above
-eco-final: $(ECO_LAYOUT).odb
-$(ECO_LAYOUT).odb: $(ECO_DIR)/8_3_splice.odb flow/spare_final.tcl flow/scenes.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
-	ECO_DIR=$(ECO_DIR) $(PNR) flow/spare_final.tcl 2>&1 | tee $(ECO_LAYOUT).log
-eco-gds: $(ECO_LAYOUT).gds
-
-# The final netlist against the patched RTL
-.PHONY: eco-equiv
-eco-equiv: $(ECO_LAYOUT).odb $(ECO_SRC)/applied
-	$(EQUIV) $(ECO_LAYOUT).v $(ECO_DIR)/equiv $(ECO_RTL_FILES)
-
-# Cells and nets that the fix changed, counted from the DEF of each database
-.PHONY: eco-counts
-eco-counts: $(ECO_LAYOUT).odb scripts/eco_counts.py
-	mkdir -p $(ECO_DIR)/counts
-	python3 scripts/eco_counts.py $(ECO_START).def $(ECO_LAYOUT).def --lists $(ECO_DIR)/counts 2>&1 | tee $(ECO_DIR)/counts.log
-
 # Planted fault of the revision bits: a copy of the gate netlist with one version bit moved from its tie-low cell to its
-# tie-high cell (bit 2 of release 2.1, bit 0 of release 2.0), which the boundary-scan run and the BSDL run must fail on
+# tie-high cell (bit 0, version 5h), which the boundary-scan run and the BSDL run must fail on
 REVISION_FAULT_NETLIST ?= $(FLOW_DIR)/revision_fault.v
 .PHONY: revision-fault-netlist
 revision-fault-netlist: $(GATE_NETLIST) scripts/revision_fault.py
@@ -486,7 +376,7 @@ revision-fault-netlist: $(GATE_NETLIST) scripts/revision_fault.py
 # ISLAND_USED, one line a cell, tab-separated: island (spare_NN), cell, master, function, then PIN=NET for every signal
 # pin, with - for an open pin. Those cells are held to the list, and every other spare stays tied and unused.
 ISLAND_DB ?= $(LAYOUT).odb
-ISLAND_USED ?= $(if $(filter 2.1,$(RELEASE)),$(SPARES_USED))
+ISLAND_USED ?=
 .PHONY: check-islands
 check-islands: $(ISLAND_DB) scripts/check_islands.tcl flow/spare_mix.tcl $(ISLAND_USED)
 	ISLAND_DB=$(ISLAND_DB) ISLAND_USED=$(ISLAND_USED) REVISION_VERSION=$(REVISION_VERSION) \
@@ -510,42 +400,3 @@ island-fault: $(ISLAND_FAULT_FROM) scripts/island_fault.tcl
 .PHONY: island-picture
 island-picture: $(FLOW_DIR)/3_5_place.odb scripts/island_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/island_picture.tcl
-
-# Release 2.0's GDS geometry as a checksum for each layer and datatype, so that a rebuilt base and a metal fix are
-# held to the signed-off masks rather than to a GDS that a changed cell view, fill script or tool would make again.
-# The record is committed, and GDS_RECORD_SOURCE names the build in its header. On a finished build in another
-# FLOW_DIR, give make -o that build's 7_eco.gds, because the GDS rule reaches back to the whole flow and would run it
-# there again for any newer script.
-GDS_RECORD := eco/release_2_0_gds.sha256
-GDS_RECORD_SOURCE ?= $(FLOW_DIR)/7_eco.gds
-GDS_PROCESSES := 4
-.PHONY: gds-record gds-base-check
-gds-record: $(FLOW_DIR)/7_eco.gds scripts/gds_layers.py
-	python3 scripts/gds_layers.py record $< $(GDS_RECORD) --source "$(GDS_RECORD_SOURCE)" --processes $(GDS_PROCESSES)
-
-# The rebuilt release 2.0 against its record
-gds-base-check: $(FLOW_DIR)/7_eco.gds scripts/gds_layers.py $(GDS_RECORD)
-	mkdir -p $(OWN_DIR)
-	python3 scripts/gds_layers.py compare $< $(GDS_RECORD) --processes $(GDS_PROCESSES) 2>&1 \
-	  | tee $(OWN_DIR)/gds_base_check.log
-
-# Mask-change list of the metal fix: the layers of its GDS that differ from release 2.0's record, which must all lie
-# within Metal1 to Metal4 and Via1 to Via3, and at least one of which must differ
-MASK_GDS ?= $(ECO_LAYOUT).gds
-MASK_LIST ?= $(ECO_DIR)/mask_changes.txt
-.PHONY: mask-changes
-mask-changes: $(MASK_GDS) scripts/gds_layers.py $(GDS_RECORD)
-	mkdir -p $(dir $(MASK_LIST))
-	python3 scripts/gds_layers.py changes $(MASK_GDS) $(GDS_RECORD) $(MASK_LIST) --processes $(GDS_PROCESSES) 2>&1 \
-	  | tee $(basename $(MASK_LIST)).log
-
-# Planted fault of the mask-change list: a copy of release 2.0's GDS with one square on Activ, which make mask-changes
-# MASK_GDS=$(MASK_FAULT_GDS) must fail on. With MASK_FAULT_LAYER=10/0 and a place free of Metal2 it must pass.
-MASK_FAULT_FROM ?= $(FLOW_DIR)/7_eco.gds
-MASK_FAULT_LAYER ?= 1/0
-MASK_FAULT_PLACE ?= 700 700
-MASK_FAULT_GDS ?= build/mask_fault/mask_fault.gds
-.PHONY: mask-fault
-mask-fault: $(MASK_FAULT_FROM) scripts/mask_fault.py
-	mkdir -p $(dir $(MASK_FAULT_GDS))
-	python3 scripts/mask_fault.py $(MASK_FAULT_FROM) $(MASK_FAULT_GDS) $(MASK_FAULT_LAYER) $(MASK_FAULT_PLACE)

@@ -429,9 +429,9 @@ if {$farthest_cell eq ""} {
   }
 }
 
-# Revision pairs beside the TAP in the order hi_0 lo_0 hi_1 lo_1 and on, reading the release's version (2h in release
-# 2.0 unless REVISION_VERSION gives another)
-set release_version [expr {[info exists ::env(REVISION_VERSION)] ? $::env(REVISION_VERSION) : 2}]
+# Revision pairs beside the TAP in the order hi_0 lo_0 hi_1 lo_1 and on, reading the release's version (4h in release
+# 3.0 unless REVISION_VERSION gives another)
+set release_version [expr {[info exists ::env(REVISION_VERSION)] ? $::env(REVISION_VERSION) : 4}]
 set version 0
 set readable 1
 lassign [spare_setting revision_place] x y

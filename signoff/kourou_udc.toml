@@ -196,45 +196,53 @@ fails = "bench"
 patch = "tests/faults/ignore_switch_error.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/status_switch_error_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_any_bit.patch"
+fails = "bench"
+
 # Own checks on the routed chip, each on a bad input planted in the copy. The commands pass make -o for the routed
-# database, because its rule reaches back to this file and to the ECO, which must never run in a copy.
+# database, because its rule reaches back to this file and to the timing ECO, which must never run in a copy.
 [[fault]]
 name = "clock_trunk_no_rule"
 build = "sed -i '/u_pad_s01_core_clk p2c/s/ + NONDEFAULTRULE clock_trunk//' build/flow/7_eco.def"
-command = "make RELEASE=2.0 -o build/flow/7_eco.odb clock-check"
+command = "make -o build/flow/7_eco.odb clock-check"
 says = "CLOCK TRUNK FAIL"
 needs = ["build/flow/7_eco.odb", "build/flow/7_eco.def"]
 
 [[fault]]
 name = "signal_layers_pin"
 build = "sed -i '/^    - core_clk + NET core_clk /,/;$/s/FIXED ( [0-9-]* [0-9-]* )/FIXED ( 1300000 1300000 )/' build/flow/7_eco.def"
-command = "make RELEASE=2.0 -o build/flow/7_eco.odb signal-layers"
+command = "make -o build/flow/7_eco.odb signal-layers"
 says = "SIGNAL LAYERS FAIL"
 needs = ["build/flow/7_eco.def"]
 
 [[fault]]
 patch = "tests/faults/utilization_limit.patch"
-command = "make RELEASE=2.0 -o build/flow/7_eco.odb utilization-check"
+command = "make -o build/flow/7_eco.odb utilization-check"
 says = "above 50.0%"
 needs = ["build/flow/7_eco.odb"]
 
 [[fault]]
 name = "current_density_spike"
 build = "sed -i '2s/[^,]*$/0.5/' tests/current_sample/ir/VDD.current.csv"
-command = "make RELEASE=2.0 current-density SIGNOFF_OUT=tests/current_sample"
+command = "make current-density SIGNOFF_OUT=tests/current_sample"
 says = "CURRENT DENSITY FAIL"
 needs = ["build/flow/7_eco.def"]
 
 [[fault]]
 name = "scan_length_off_by_one"
 build = "awk '$1 == \"chain\" && $2 == 3 { $3 -= 1 } 1' build/flow/scan_chains.txt > chains.txt && mv chains.txt build/flow/scan_chains.txt"
-command = "make RELEASE=2.0 scan-check"
+command = "make scan-check"
 says = "SCAN FAIL"
 needs = ["build/flow/7_eco.v"]
 
 [[fault]]
 patch = "tests/faults/termselect_reset.patch"
-command = "make RELEASE=2.0 x-check"
+command = "make x-check"
 says = "X CHECK FAIL"
 needs = ["build/flow/7_eco.v"]
 
@@ -242,29 +250,29 @@ needs = ["build/flow/7_eco.v"]
 [[fault]]
 name = "netlist_bist_stuck_bit"
 build = '''sed -i "/u_buf.bank\[0\].u_mem.u_macro /,/);/s/A_BIST_DIN({[^,]*,/A_BIST_DIN({1'b0,/" build/flow/7_eco.v'''
-command = "make RELEASE=2.0 netlist-bench NETLIST_RUNS=mbist"
+command = "make netlist-bench NETLIST_RUNS=mbist"
 says = "errors in test mbist"
 needs = ["build/flow/7_eco.v"]
 
-# Revision bit 0 moved from its tie-low to its tie-high cell of the final netlist: version 3h, IDCODE 34B55FFDh
+# Revision bit 0 moved from its tie-low to its tie-high cell of the final netlist: version 5h, IDCODE 54B55FFDh
 [[fault]]
 name = "revision_bit_jtag"
-build = "make RELEASE=2.0 revision-fault-netlist GATE_NETLIST=build/flow/7_eco.v REVISION_FAULT_NETLIST=build/flow/7_eco.v"
-command = "make RELEASE=2.0 -o build/flow/7_eco.odb netlist-bench NETLIST_RUNS=jtag"
-says = "IDCODE 34b55ffd"
+build = "make revision-fault-netlist GATE_NETLIST=build/flow/7_eco.v REVISION_FAULT_NETLIST=build/flow/7_eco.v"
+command = "make -o build/flow/7_eco.odb netlist-bench NETLIST_RUNS=jtag"
+says = "IDCODE 54b55ffd"
 needs = ["build/flow/7_eco.v"]
 
 [[fault]]
 name = "revision_bit_bsdl"
-build = "make RELEASE=2.0 revision-fault-netlist GATE_NETLIST=build/flow/7_eco.v REVISION_FAULT_NETLIST=build/flow/7_eco.v"
-command = "make RELEASE=2.0 -o build/flow/7_eco.odb bsdl-check"
+build = "make revision-fault-netlist GATE_NETLIST=build/flow/7_eco.v REVISION_FAULT_NETLIST=build/flow/7_eco.v"
+command = "make -o build/flow/7_eco.odb bsdl-check"
 says = "IDCODE bit 28 is 1, expected 0"
 needs = ["build/flow/7_eco.v"]
 
 # Spare-cell islands on the routed layout: island 07's NAND2 input cut from its tie net
 [[fault]]
 name = "island_tie_cut"
-build = "make RELEASE=2.0 -o build/flow/7_eco.odb island-fault ISLAND_FAULT_FROM=build/flow/7_eco.odb ISLAND_FAULT_DB=build/flow/7_eco.odb"
-command = "make RELEASE=2.0 -o build/flow/7_eco.odb check-islands"
+build = "make -o build/flow/7_eco.odb island-fault ISLAND_FAULT_FROM=build/flow/7_eco.odb ISLAND_FAULT_DB=build/flow/7_eco.odb"
+command = "make -o build/flow/7_eco.odb check-islands"
 says = "FAIL spare_07_nand2_0 A is on nothing"
 needs = ["build/flow/7_eco.odb"]
