@@ -37,6 +37,10 @@ set_tie_cells -low {sg13g2_tielo L_LO} -high {sg13g2_tiehi L_HI}
 # Enables of eight bits and more become clock gates with a scan enable, which the scan step ties to scan_en
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
 
+# A speed grade's core clock period, read by the constraints
+if {[info exists ::env(CORE_PERIOD)]} {
+  set ::core_period $::env(CORE_PERIOD)
+}
 read_sdc -read_dir [file dirname $constraints] $constraints
 
 synthesize -stages $stages
