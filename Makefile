@@ -8,7 +8,18 @@ include tools/sim.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-FLOW_DIR := build/flow
+# Speed grade: SPEED=125 runs the flow with the core clock at 8.0 ns in the functional, BIST and TAP modes, in a
+# build folder of its own
+SPEED ?=
+ifeq ($(SPEED),)
+  FLOW_DIR := build/flow
+else ifeq ($(SPEED),125)
+  FLOW_DIR := build/flow_125
+  CORE_PERIOD := 8.0
+  export CORE_PERIOD
+else
+  $(error SPEED is empty or 125, not $(SPEED))
+endif
 export FLOW_DIR
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -333,6 +344,30 @@ picture: $(FLOW_DIR)/3_5_place.odb scripts/picture.tcl
 # Picture of the routed layout for the run records
 layout-picture: $(LAYOUT).odb scripts/picture.tcl
 	PICTURE_DEF=$(LAYOUT).def PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl
+
+# The testbench's runs from design.json on the RTL with the simulator at core period PERIOD_NS, one log a run in
+# build/bench_period/PERIOD_NS; BENCH_RUNS picks runs by test name
+PERIOD_NS ?= 8.695
+BENCH_RUNS ?=
+BENCH_PERIOD_DIR = build/bench_period/$(PERIOD_NS)
+.PHONY: bench-period
+bench-period:
+	mkdir -p $(BENCH_PERIOD_DIR)
+	status=0; \
+	while read -r name plusargs; do \
+	  $(call SIM_RTL,kourou_udc_tb,$(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $$plusargs +period_ns=$(PERIOD_NS)) \
+	    > $(BENCH_PERIOD_DIR)/$$name.log 2>&1 || true; \
+	  if grep -q '^BENCH PASS' $(BENCH_PERIOD_DIR)/$$name.log \
+	    && ! grep -q 'BENCH FAIL' $(BENCH_PERIOD_DIR)/$$name.log; then \
+	    echo "PASS $$name"; \
+	  else \
+	    echo "FAIL $$name"; grep -m 5 -i 'error\|fail' $(BENCH_PERIOD_DIR)/$$name.log; status=1; \
+	  fi; \
+	done < <(python3 -c 'import json, sys; \
+	  runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+	  names = [r.split()[0].split("=")[1] for r in runs]; \
+	  [print(n, r) for n, r in zip(names, runs) if not sys.argv[1:] or n in sys.argv[1:]]' $(BENCH_RUNS)); \
+	exit $$status
 
 # Sign-off's lock, design, testbench, mutant and coverage checks; items listed in signoff/pending leave it open, not failed
 bench:

@@ -1,7 +1,10 @@
 # Functional mode
 
-# Core clock
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
+# Core clock, 8.695 ns unless a speed grade sets core_period (8.0 ns for 125 MHz)
+if {![info exists ::core_period]} {
+  set ::core_period 8.695
+}
+create_clock -name core_clk -period $::core_period [get_ports core_clk]
 
 # Forwarded eMMC clock, toggled by a core_clk register every second cycle
 create_generated_clock -name emmc_clk -source [get_ports core_clk] -divide_by 4 [get_ports emmc_clk]

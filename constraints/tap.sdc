@@ -3,8 +3,11 @@
 # Test clock
 create_clock -name jtag_tck -period 100.0 [get_ports jtag_tck]
 
-# Core clock
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
+# Core clock, 8.695 ns unless a speed grade sets core_period (8.0 ns for 125 MHz)
+if {![info exists ::core_period]} {
+  set ::core_period 8.695
+}
+create_clock -name core_clk -period $::core_period [get_ports core_clk]
 
 # PHY clock
 create_clock -name utmi_clk -period 33.333 [get_ports utmi_clk]

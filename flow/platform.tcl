@@ -6,6 +6,11 @@ if {[info exists ::env(FLOW_DIR)]} {
   set flow_dir $::env(FLOW_DIR)
 }
 
+# Core clock period of a speed grade, read by the mode constraints
+if {[info exists ::env(CORE_PERIOD)]} {
+  set ::core_period $::env(CORE_PERIOD)
+}
+
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memories $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
