@@ -337,6 +337,21 @@ power-integrity: scripts/power_integrity.py scripts/ir_drop.tcl scripts/current_
 	  --def $(LAYOUT).def --lef $(TECH_LEF) $(addprefix --cell-lef ,$(CELL_LEFS)) --worst 20 2>&1 \
 	  | tee $(POWER_DIR)/current_density.log
 
+# Speed survey: setup ends of every mode at the slow corner, eMMC inputs and the functional mode at the fast corner,
+# on the placed database or SURVEY_STAGE, grouped by cause in build/.../survey/STAGE/summary.txt
+SURVEY_STAGE ?= 3_5_place
+SURVEY_DIR = $(FLOW_DIR)/survey/$(SURVEY_STAGE)
+.PHONY: speed-survey
+speed-survey: $(FLOW_DIR)/$(SURVEY_STAGE).odb flow/speed_survey.tcl scripts/speed_survey.py
+	mkdir -p $(SURVEY_DIR)
+	for run in func:slow shift:slow mbist:slow tap:slow func:fast; do \
+	  SURVEY_MODE=$${run%:*} SURVEY_CORNER=$${run#*:} SURVEY_STAGE=$(SURVEY_STAGE) \
+	    $(PNR) flow/speed_survey.tcl > $(SURVEY_DIR)/$${run%:*}_$${run#*:}.log 2>&1 \
+	    || { tail -5 $(SURVEY_DIR)/$${run%:*}_$${run#*:}.log; exit 1; }; \
+	done
+	python3 scripts/speed_survey.py $(SURVEY_DIR) --period $(or $(CORE_PERIOD),8.695) | tee $(SURVEY_DIR)/summary.txt
+	grep -q '^SURVEY DONE' $(SURVEY_DIR)/summary.txt
+
 # Picture of the placed layout for the run records
 picture: $(FLOW_DIR)/3_5_place.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl

@@ -69,11 +69,19 @@ Release 1.1's README gave its routed utilization as 51.7%, from ``closure_1_1``'
 own layout (``build/eco/8_eco.odb`` of the ``closure_1_1`` build), release 1.1 used 51.72% of the core, 1,004,167 um2
 of cells with 818,457 um2 of macros. The check now reads the layout of the release it is run for.
 
-On main, ``make signoff`` rebuilds release 2.0 from the frozen ``rtl/``, ``tb/`` and ``design.json``, holds it to the
-checksums of its signed-off build (``eco/release_2_0.sha256`` for ``7_eco``'s database, DEF, netlist and constraints,
-``eco/release_2_0_gds.sha256`` for its GDS geometry layer by layer, both taken from the ``closure_2_0`` build), and
-then makes and signs off release 2.1 (``release_2_1.rst``). ``make RELEASE=2.0 signoff`` on main runs release 2.0's
-own checks and sign-off on the rebuilt base instead.
+Main no longer builds any of these releases. It holds release 3.0's sources, the 125 MHz speed grade, which carry
+release 2.1's function with revision bits 4h (IDCODE 44B55FFDh), and its ``make signoff`` builds a new layout of them
+at 8.695 ns that is not a release. Release 2.1's metal-only stages, release 2.0's checksums and GDS record and the
+second sign-off level left main after ``c414d54``, which is the last commit that builds release 2.1 and the one to
+use for its rebuild (its release commit ``91987f8`` builds the same chip, and ``c414d54`` adds only records).
+
+Each release is rebuilt under the lock that it was signed off under. Sign-off's lock check compares the project with
+the lock in force when it runs, and that lock now holds the speed grade's limits and no longer holds ``rtl/``,
+``tb/`` and ``design.json``. A rebuild of release 2.1 or an earlier one must therefore run with the lock of its own
+time, which its release commit holds as its own copies of the locked files: ``signoff/kourou_udc.limits.toml`` and,
+for every release up to 2.1, ``rtl/``, ``tb/`` and ``design.json``. Against the present lock, ``signoff lock`` in a
+clone of ``c414d54`` fails on one file alone, the speed grade's ``signoff/kourou_udc_125.limits.toml``, which that
+commit lacks.
 
 Release 2.0's figures
 ---------------------
