@@ -81,14 +81,15 @@ def emmc_arrivals(path):
             edge = float(words[-5])
         elif line.strip().endswith("data arrival time") and arrival is None and edge is not None:
             arrival = float(words[0])
-        elif "clock network delay" in line and arrival is not None and end and end.startswith("u_core.u_emmc."):
+        elif "clock network delay" in line and arrival is not None and start and end and end.startswith("u_core.u_emmc."):
             # The capture register's own clock arrival, so the window counts from the core edge at the register
             value = arrival - edge - float(words[0])
             arrivals[start] = max(arrivals.get(start, value), value) if "max" in path.name \
                 else min(arrivals.get(start, value), value)
-            end = None
-    if len(arrivals) != 9:
-        raise SurveyError(f"{path}: {len(arrivals)} eMMC inputs read, expected 9")
+            start = end = arrival = None
+    expected = {"emmc_cmd"} | {f"emmc_dat[{bit}]" for bit in range(8)}
+    if set(arrivals) != expected:
+        raise SurveyError(f"{path}: read {sorted(map(str, arrivals))}, expected {sorted(expected)}")
     return arrivals
 
 
