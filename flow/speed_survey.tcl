@@ -123,7 +123,28 @@ set seen {}
 set file [open $out/$name.ends.tsv w]
 puts $file "start\tstart_kind\tend\tend_kind\tslack\tbound\tlevels\tcell_ns\twire_ns"
 set misses 0
-foreach path_end [concat $path_ends [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1]] {
+lappend path_ends {*}[find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1]
+
+# The worst paths into and out of each kind of SRAM, which may lie outside both lists
+set memories_512 [get_cells -hierarchical * -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist"]
+set memories_64 [get_cells -hierarchical * -filter "ref_name == RM_IHPSG13_1P_64x64_c2_bm_bist"]
+set memory_inputs [get_pins -of_objects [concat $memories_512 $memories_64] -filter "direction == input"]
+lappend path_ends {*}[find_timing_paths -path_delay max -to $memory_inputs -group_path_count 50 -endpoint_path_count 1]
+foreach memories [list $memories_512 $memories_64] {
+  lappend path_ends {*}[find_timing_paths -path_delay max -from $memories -group_path_count 50 -endpoint_path_count 1]
+}
+
+# And the worst ends of each unit of the core
+set units {}
+foreach register [get_cells u_core.u_*] {
+  dict set units [join [lrange [split [get_full_name $register] .] 0 1] .] 1
+}
+foreach unit [dict keys $units] {
+  lappend path_ends {*}[find_timing_paths -path_delay max -to [get_cells $unit.*] -group_path_count 30 \
+    -endpoint_path_count 1]
+}
+
+foreach path_end $path_ends {
   set end [get_full_name [get_property $path_end endpoint]]
   if {[dict exists $seen $end]} {
     continue

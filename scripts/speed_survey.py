@@ -40,7 +40,7 @@ def unit_of(name):
     parts = name.split(".")
     if parts[0] == "u_core" and len(parts) > 2:
         return parts[1]
-    return parts[0]
+    return "scan and pads"
 
 
 def cause(row):
@@ -57,9 +57,9 @@ def cause(row):
     if row["end_kind"].startswith("RM_IHPSG13"):
         return "functional SRAM inputs"
     if row["end_kind"] == "port":
-        return "eMMC outputs" if end.startswith("emmc_") else f"outputs ({end.split('[')[0]})"
+        return "eMMC outputs" if end.startswith("emmc_") else "other outputs (UTMI, JTAG)"
     if row["start_kind"] == "port":
-        return "eMMC inputs" if start.startswith("emmc_") else f"inputs ({start.split('[')[0]})"
+        return "eMMC inputs" if start.startswith("emmc_") else "other inputs (UTMI, JTAG, straps)"
     if end_pin.startswith(("RESET_B", "SET_B")):
         return "reset release (recovery)"
     return f"logic of {unit_of(end)}"
@@ -117,8 +117,6 @@ def main():
             slacks = groups[name]
             misses = [slack for slack in slacks if slack < 0.0]
             near = [slack for slack in slacks if 0.0 <= slack < margin]
-            if not misses and not near:
-                continue
             total = sum(misses)
             print(f"{mode:6} {name:36} {len(misses):6d} {min(slacks):8.3f} {total:9.3f} {len(near):5d}")
 
