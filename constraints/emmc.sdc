@@ -25,9 +25,10 @@ set_multicycle_path -setup -end 2 -from [get_ports {emmc_dat[*] emmc_cmd}] -to [
 # Hold of that two-cycle capture stays at the launching edge
 set_multicycle_path -hold -end 1 -from [get_ports {emmc_dat[*] emmc_cmd}] -to [get_clocks core_clk]
 
-# The boundary register samples the pads on TCK (SAMPLE) while the device runs. The sample is asynchronous. The
-# input delay counts from the forwarded clock at its pin, which lags the core clock by up to 8.4 ns at the slow
-# corner, so the bound is that lag, the 7 ns input delay and one core period, rounded up to 25 ns.
-set_max_delay 25.0 -ignore_clock_latency -from [get_ports {emmc_dat[*] emmc_cmd}] -to [get_clocks jtag_tck]
+# The boundary register samples the pads on TCK (SAMPLE) while the device runs. The sample is asynchronous and needs
+# only what EXTEST gives the same pads, 70 ns (the TCK period less the 30 ns JTAG budget). The 7 ns input delay
+# counts from the forwarded clock at its pin, which lags the core clock by up to 8.4 ns at the slow corner, so the
+# bound is 85.4 ns rounded up.
+set_max_delay 86.0 -ignore_clock_latency -from [get_ports {emmc_dat[*] emmc_cmd}] -to [get_clocks jtag_tck]
 # No hold between unrelated clocks
 set_false_path -hold -from [get_clocks emmc_clk] -to [get_clocks jtag_tck]

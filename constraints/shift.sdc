@@ -34,8 +34,9 @@ set_input_delay -clock core_clk -min 0.0 $shift_inputs
 set_output_delay -clock core_clk -max 12.0 $shift_outputs
 set_output_delay -clock core_clk -min 0.0 $shift_outputs
 
-# The boundary register samples the pads on TCK. The sample is asynchronous, and the bound is
-# the 12 ns input delay plus one core period at the functional rate.
-set_max_delay 20.695 -ignore_clock_latency -from $shift_inputs -to [get_clocks jtag_tck]
+# The boundary register samples the pads on TCK, and TRST releases the TAP. SCAN_MODE selects the bypass register,
+# so no sample is taken in this mode, and these paths need only what EXTEST gives them: 70 ns (the TCK period less
+# the 30 ns JTAG budget) after the 12 ns input delay.
+set_max_delay 82.0 -ignore_clock_latency -from $shift_inputs -to [get_clocks jtag_tck]
 
 source constraints/jtag.sdc

@@ -35,8 +35,9 @@ set_input_delay -clock jtag_tck -min 0.0 $tap_inputs
 set_output_delay -clock jtag_tck -max 30.0 $tap_outputs
 set_output_delay -clock jtag_tck -min 0.0 $tap_outputs
 
-# The functional registers behind the input pads keep running on their own clocks. Their samples are
-# asynchronous, and the bound is the 30 ns input delay plus one core period.
-set_max_delay 38.695 -ignore_clock_latency -from $tap_inputs -to [get_clocks {core_clk utmi_clk}]
+# The functional registers behind the input pads keep running on their own clocks, and nothing they take is used
+# before the TAP leaves EXTEST or CLAMP and the chip is reset. A pin changes once a TCK cycle here, so each wire is
+# held to that cycle: the 30 ns input delay and the 70 ns that the boundary register's own capture has.
+set_max_delay 100.0 -ignore_clock_latency -from $tap_inputs -to [get_clocks {core_clk utmi_clk}]
 
 source constraints/jtag.sdc
