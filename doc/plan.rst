@@ -171,14 +171,15 @@ Modes
 =========  =========================  ============================================================================
 mode       constraints                clocks and case analysis
 =========  =========================  ============================================================================
-func       ``constraints/func.sdc``   core 8.695 ns, UTMI 33.333 ns, TCK 100 ns, eMMC generated; test mode, scan
-                                      enable and BIST enable at 0
+func       ``constraints/func.sdc``   core ``core_period`` (8.695 ns, 8.0 ns in the 125 MHz grade), UTMI 33.333 ns,
+                                      TCK 100 ns, eMMC generated; test mode, scan enable and BIST enable at 0
 shift      ``constraints/shift.sdc``  core 40 ns clocks every scan flop, the UTMI domain through the test clock
                                       multiplexer; TCK 100 ns; UTMI 33.333 ns on its pad; test mode 1, resets from
                                       the pad
-mbist      ``constraints/mbist.sdc``  core 8.695 ns, TCK, UTMI and eMMC generated; BIST enable 1 at every SRAM
-tap        ``constraints/tap.sdc``    TCK 100 ns, core 8.695 ns, UTMI 33.333 ns; the boundary register drives the
-                                      pads (EXTEST, CLAMP)
+mbist      ``constraints/mbist.sdc``  core ``core_period``, TCK, UTMI and eMMC generated; BIST enable 1 at every
+                                      SRAM
+tap        ``constraints/tap.sdc``    TCK 100 ns, core ``core_period``, UTMI 33.333 ns; the boundary register drives
+                                      the pads (EXTEST, CLAMP)
 =========  =========================  ============================================================================
 
 In shift mode both trees carry ``core_clk``, so capture paths between the core and UTMI trees are real at test. The
