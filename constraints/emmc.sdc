@@ -16,7 +16,8 @@ set_output_delay -clock emmc_clk -min 0.0 [get_ports {emmc_cmd emmc_rst_n}]
 set_input_delay -clock emmc_clk -max 7.0 [get_ports emmc_cmd]
 set_input_delay -clock emmc_clk -min 0.0 [get_ports emmc_cmd]
 
-# Output registers load only in the core cycle before each emmc_clk edge (a testbench assertion proves it), so hold has one core cycle
+# Output registers load only in the core cycle before each emmc_clk edge (a testbench assertion proves it), so hold
+# has one core cycle
 set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to [get_ports {emmc_dat[*] emmc_cmd emmc_rst_n}]
 
 # Input registers load only two core cycles after the launching emmc_clk edge (a testbench assertion proves it)

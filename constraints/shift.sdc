@@ -27,8 +27,10 @@ set_case_analysis 0 [get_pins -of_objects [get_nets u_core.u_tap.clamp] -filter 
 source constraints/crossings.sdc
 
 # Scan pads and every other pad against the core clock pad
-set shift_inputs [get_ports {scan_en core_rst_n jtag_trst_n strap_* emmc_cmd emmc_dat[*] utmi_data[*] utmi_txready utmi_rxactive utmi_rxvalid utmi_rxvalidh utmi_rxerror utmi_linestate[*]}]
-set shift_outputs [get_ports {emmc_rst_n emmc_clk emmc_cmd emmc_dat[*] utmi_data[*] utmi_txvalid utmi_txvalidh utmi_opmode[*] utmi_xcvrselect[*] utmi_termselect utmi_suspend_n utmi_reset}]
+set shift_inputs [get_ports {scan_en core_rst_n jtag_trst_n strap_* emmc_cmd emmc_dat[*] utmi_data[*] utmi_txready
+  utmi_rxactive utmi_rxvalid utmi_rxvalidh utmi_rxerror utmi_linestate[*]}]
+set shift_outputs [get_ports {emmc_rst_n emmc_clk emmc_cmd emmc_dat[*] utmi_data[*] utmi_txvalid utmi_txvalidh
+  utmi_opmode[*] utmi_xcvrselect[*] utmi_termselect utmi_suspend_n utmi_reset}]
 set_input_delay -clock core_clk -max 12.0 $shift_inputs
 set_input_delay -clock core_clk -min 0.0 $shift_inputs
 set_output_delay -clock core_clk -max 12.0 $shift_outputs

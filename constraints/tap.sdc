@@ -28,8 +28,10 @@ set_case_analysis 1 [get_pins -of_objects [get_nets u_core.u_tap.extest] -filter
 source constraints/crossings.sdc
 
 # Every pad against TCK at the pins
-set tap_inputs [get_ports {core_rst_n jtag_trst_n strap_* emmc_cmd emmc_dat[*] utmi_data[*] utmi_txready utmi_rxactive utmi_rxvalid utmi_rxvalidh utmi_rxerror utmi_linestate[*]}]
-set tap_outputs [get_ports {emmc_rst_n emmc_clk emmc_cmd emmc_dat[*] utmi_data[*] utmi_txvalid utmi_txvalidh utmi_opmode[*] utmi_xcvrselect[*] utmi_termselect utmi_suspend_n utmi_reset}]
+set tap_inputs [get_ports {core_rst_n jtag_trst_n strap_* emmc_cmd emmc_dat[*] utmi_data[*] utmi_txready
+  utmi_rxactive utmi_rxvalid utmi_rxvalidh utmi_rxerror utmi_linestate[*]}]
+set tap_outputs [get_ports {emmc_rst_n emmc_clk emmc_cmd emmc_dat[*] utmi_data[*] utmi_txvalid utmi_txvalidh
+  utmi_opmode[*] utmi_xcvrselect[*] utmi_termselect utmi_suspend_n utmi_reset}]
 set_input_delay -clock jtag_tck -max 30.0 $tap_inputs
 set_input_delay -clock jtag_tck -min 0.0 $tap_inputs
 set_output_delay -clock jtag_tck -max 30.0 $tap_outputs

@@ -1,7 +1,9 @@
 # UTMI+ port against utmi_clk at the pins, in the func and mbist modes
 
-set utmi_inputs [get_ports {utmi_data[*] utmi_txready utmi_rxactive utmi_rxvalid utmi_rxvalidh utmi_rxerror utmi_linestate[*]}]
-set utmi_outputs [get_ports {utmi_data[*] utmi_txvalid utmi_txvalidh utmi_opmode[*] utmi_xcvrselect[*] utmi_termselect utmi_suspend_n utmi_reset}]
+set utmi_inputs [get_ports {utmi_data[*] utmi_txready utmi_rxactive utmi_rxvalid utmi_rxvalidh utmi_rxerror
+  utmi_linestate[*]}]
+set utmi_outputs [get_ports {utmi_data[*] utmi_txvalid utmi_txvalidh utmi_opmode[*] utmi_xcvrselect[*]
+  utmi_termselect utmi_suspend_n utmi_reset}]
 set_input_delay -clock utmi_clk -max 14.0 $utmi_inputs
 set_input_delay -clock utmi_clk -min 2.0 $utmi_inputs
 set_output_delay -clock utmi_clk -max 15.0 $utmi_outputs
