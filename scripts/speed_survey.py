@@ -136,6 +136,17 @@ def main():
         print(f"{row['slack']:7.3f} {mode:5} levels {row['levels']:2d} cell {row['cell_ns']:.3f} wire {row['wire_ns']:.3f}"
               f" ({wire_share:.0f}% wire)  {row['start']} -> {row['end']}")
     print()
+    print(f"Worst {args.worst} logic paths between flip-flops (func, mbist, tap), one an endpoint")
+    logic_paths = [item for item in register_paths.values()
+                   if item[1]["start_kind"] == "register" and item[1]["end_kind"] == "register"
+                   and not item[1]["end"].endswith(("/RESET_B", "/SET_B"))]
+    for mode, row in sorted(logic_paths, key=lambda item: item[1]["slack"])[: args.worst]:
+        total = row["cell_ns"] + row["wire_ns"]
+        wire_share = 100.0 * row["wire_ns"] / total if total > 0.0 else 0.0
+        print(f"{row['slack']:7.3f} {mode:5} levels {row['levels']:2d} cell {row['cell_ns']:.3f} wire {row['wire_ns']:.3f}"
+              f" ({wire_share:.0f}% wire)  {row['start']} -> {row['end']}")
+
+    print()
     try:
         late = emmc_arrivals(args.survey / "func_slow_emmc_in_max.txt")
         early = emmc_arrivals(args.survey / "func_fast_emmc_in_min.txt")
