@@ -149,6 +149,7 @@ BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 GATE_NETLIST ?= $(LAYOUT).v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 NETLIST_RUNS := mbist jtag
+NETLIST_PERIOD_NS ?= $(or $(CORE_PERIOD),8.695)
 X_CHECK_ARGS ?=
 
 # Scan shift through every chain of the routed netlist at 40 ns, test mode loaded through the TAP
@@ -172,7 +173,8 @@ x-check: $(GATE_NETLIST) tests/x_check_tb.sv
 netlist-bench: $(GATE_NETLIST)
 	mkdir -p $(OWN_DIR)
 	for test in $(NETLIST_RUNS); do \
-	  $(call SIM_GATES,kourou_udc_tb,$(CELL_MODELS) $(GATE_NETLIST) $(BENCH_FILES) +test=$$test +period_ns=8.695) 2>&1 \
+	  $(call SIM_GATES,kourou_udc_tb,$(CELL_MODELS) $(GATE_NETLIST) $(BENCH_FILES) +test=$$test \
+	    +period_ns=$(NETLIST_PERIOD_NS)) 2>&1 \
 	    | tee $(OWN_DIR)/netlist_$$test.log; \
 	  grep -q '^BENCH PASS' $(OWN_DIR)/netlist_$$test.log; \
 	  if grep -q 'BENCH FAIL' $(OWN_DIR)/netlist_$$test.log; then exit 1; fi; \

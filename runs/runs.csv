@@ -50,3 +50,8 @@ ci_2_1,signoff.rst,CI,,,,,,,.ci/run on a clean clone of b9b58d8 with an empty HO
 closure_2_1,release_2_1.rst,sign-off,0.092,0.000,0.070,,0,1007480,make signoff from a clean checkout at c1622ae in 126 minutes; SIGNOFF FAIL kourou_udc_eco2 30 passed; only faults failed: the mask_change_activ fault's command read a GDS that only its build made; release 2.0 rebuilt to its checksums and 56 GDS layers; every own check passes; 10 mask layers changed within Metal1 to Metal4 and Via1 to Via3
 closure_2_1b,release_2_1.rst,sign-off,0.092,0.000,0.070,,0,1007480,make signoff SIGNOFF_ARGS=--record -j 14 from a clean clone of 91987f8 in 97 minutes; SIGNOFF PASS kourou_udc_eco2 31 passed; release 2.0 rebuilt to its checksums and 56 GDS layers; every own check passes on release 2.1's layout; 10 mask layers changed within Metal1 to Metal4 and Via1 to Via3; frozen 0 cells changed and 6 nets rerouted
 release_2_1,release_2_1.rst,sign-off (release),0.092,0.000,0.070,,0,1007480,make release (signoff run --release -j 14) on the closure_2_1b build in a checkout of 125c492 in 61 minutes; SIGNOFF PASS kourou_udc_eco2 32 passed; record 21 of 21
+ci_3_0a,,CI,,,,,,,.ci/run on a clean clone of 954d444 with an empty HOME; passed in 15 minutes 15 s beside two other runs; bench 17 of 17 and coverage and mutants passed (survivors 23 and 95); synthesis 34253 cells at 8.695 ns; placed core proven equal to its RTL; early sign-off lock and constraints passed
+bounds_3_0a,bounds_3_0.rst,placement,-4.506,,,,,,make detail at 8.695 ns from 1226b35 then make constraints with the restated bounds; constraints complete in all four modes; worst is the eMMC outputs against the ideal forwarded clock; early sign-off lock sdc constrained exceptions passed
+bounds_3_0b,bounds_3_0.rst,placement,-5.583,,,,,,make SPEED=125 constraints at 1226b35 on an 8.0 ns placement made with the old bounds; constraints complete in all four modes
+speed_3_0,speed_survey_3_0.rst,placement,-0.931,-7.428,,,,1703237,make SPEED=125 detail speed-survey in a clean clone of c531e8a; core_clk 8.0 ns; only eMMC outputs (-0.931) and inputs (-0.463) miss; SRAM reads +0.134; eMMC input window 15.873 to 17.664 ns
+speed_3_0_tree,speed_survey_3_0.rst,clock tree,-1.090,-9.182,0.043,,,1805046,make SPEED=125 tree-repair speed-survey SURVEY_STAGE=4_2_repair on the speed_3_0 build; only eMMC inputs (-1.090) and outputs (-0.366) miss; tap +0.032; eMMC input window 16.716 to 17.760 ns; utmi_data[4] shift sample +62.215 ns behind 3.52 ns of hold delay
