@@ -108,6 +108,10 @@ Reset, the 16 cycles of ``utmi_suspend_n`` before a resume is taken, the 128 cyc
 1,024 cycles of ``utmi_reset``, the 5,120 cycles of a BIST group). The times given beside them are at 115 MHz. Counts of
 ``utmi_clk`` or ``emmc_clk`` cycles do not depend on the core period.
 
+On the eMMC bus, the 144 core cycles between ``emmc_clk`` edges in identification are N / 2 and its 399 kHz is f / N
+(157 cycles and 398.1 kHz at 8.000 ns), and 28.75 MHz is the transfer clock of the table. Every eMMC output changes
+at least one core cycle ahead of the ``emmc_clk`` edge that samples it, a count that holds at either period.
+
 USB device
 ==========
 
