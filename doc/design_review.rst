@@ -308,7 +308,7 @@ Release 2.1, the metal-only fix
      - ``enum`` (CC_ERROR after the 8-bit SDR switch) and ``mbist`` (ERROR after HS_TIMING), each followed by a Mass
        Storage Reset and checked for state 7, an error count of 1 and no further eMMC command; ``cmdq16``
        (EXCEPTION_EVENT after the DDR switch does not fail the step); planted fault
-       ``eco2_status_switch_error_only``
+       ``status_switch_error_only`` (named ``eco2_status_switch_error_only`` in release 2.1)
    * - F4
      - Release 2.1 reads 34B55FFDh, while release 2.0's BSDL expects version 0010, so board test of a 2.1 part fails
        its IDCODE.
@@ -324,3 +324,61 @@ Release 2.1, the metal-only fix
      - Release 1.1's configuration ``kourou_udc_eco1`` did the same, and its whole run and release run passed the
        lock check.
      - sign-off's lock check in ``closure_2_1b`` and ``release_2_1``, and in CI (``ci_2_1``)
+
+Release 3.0, the 125 MHz speed grade
+====================================
+
+Rows G3 and G4 stay open for the speed work, which changes the eMMC capture and plans the hold repair on the UTMI
+data pads again on the speed grade's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - G1
+     - The testbench expects every identification command at 288 core periods within 1%. At 8.000 ns that divide
+       gives 434 kHz, above the 400 kHz that identification allows, and the divide of 314 that gives 398 kHz fails
+       a testbench frozen at 288.
+     - serious
+     - The interface document states the rule once (*kourou-udc interface*, section Core clock rate): the smallest
+       even divide that gives at most 400 kHz. The testbench derives the expected divide from ``+period_ns`` by it,
+       and the RTL takes the divide from ``udc_pkg::CORE_PERIOD_NS``.
+     - the twelve runs at 8.695 ns (``bench_3_0a``); the runs at 8.000 ns on the 8.695 ns RTL fail on the
+       identification period (``period_8_0``, ``runs/bench_period.rst``)
+   * - G2
+     - The testbench expects the lost-ACK timeout to reset to E09Ch and the IDCODE 34B55FFDh, so a frozen release 2.1
+       testbench fails release 3.0 or holds it to 460 us.
+     - serious
+     - The timeout is stated as 500 us, counted in core cycles from the period, and the testbench derives E09Ch or
+       F424h from ``+period_ns``. IDCODE 44B55FFDh, with its own BSDL file.
+     - ``bench_3_0a`` (``enum`` reads the reset value, ``jtag`` the IDCODE); ``period_8_0`` fails on the reset value
+   * - G3
+     - A device bit is valid at the capture register only from about 16.4 to 18.1 ns after the launching core edge,
+       and no core edge falls inside, so neither a falling-edge nor a two-cycle capture holds at both corners.
+     - serious, open
+     - The speed work captures the inputs on the clock returned from the ``emmc_clk`` pad. The survey measured the
+       window at 15.87 to 17.66 ns placed and 16.72 to 17.76 ns after the tree, with the two-cycle capture 1.09 ns
+       short of setup.
+     - ``speed_3_0`` and ``speed_3_0_tree`` (``runs/speed_survey_3_0.rst``, section eMMC ports)
+   * - G4
+     - Bounds written as a port budget plus one functional core period shrink with the period: the shift sample of
+       ``utmi_data[4]`` would miss a 20.000 ns bound behind its hold delay.
+     - serious, open
+     - Every such bound is restated from what its path must meet, with the reason beside it, and only the
+       crossings whose own logic counts core cycles follow the core clock (``runs/bounds_3_0.rst``). The sample has
+       +62.2 ns after the tree at 8.000 ns behind 3.52 ns of hold delay. The hold repair on the UTMI data pads is
+       planned again with the speed grade's routed tree.
+     - the constraint check of every mode at both periods (``bounds_3_0a``, ``bounds_3_0b``); ``speed_3_0`` and
+       ``speed_3_0_tree`` (section Shift sample)
+   * - G5
+     - The plan took +0.153 ns as the worst slack at 8.695 ns, but the TAP mode had +0.092 ns.
+     - minor
+     - The survey reads every mode. At 8.000 ns only the eMMC ports miss in func and mbist, the TAP mode's worst is an
+       SRAM read (+0.134 ns placed, +0.032 ns after the tree on the core reset's release), and shift has more than
+       9 ns.
+     - ``speed_3_0`` and ``speed_3_0_tree`` (section Misses by cause)

@@ -2,8 +2,7 @@ Releases and their rebuilds
 ===========================
 
 Every release is built by ``make signoff`` at its release commit, and its figures of record are those of its whole
-run. This file keeps how each is rebuilt and the figures of the releases before the current one, which the README
-gives.
+run. This file keeps how each is rebuilt and the figures of releases 2.0 and 2.1.
 
 Rebuilding a release
 --------------------
@@ -82,6 +81,55 @@ time, which its release commit holds as its own copies of the locked files: ``si
 for every release up to 2.1, ``rtl/``, ``tb/`` and ``design.json``. Against the present lock, ``signoff lock`` in a
 clone of ``c414d54`` fails on one file alone, the speed grade's ``signoff/kourou_udc_125.limits.toml``, which that
 commit lacks.
+
+Release 2.1's figures
+---------------------
+
+Release 2.1's figures come from the whole run ``closure_2_1b`` (``make signoff SIGNOFF_ARGS="--record -j 14"`` from a
+clean clone of ``91987f8`` with ``build/`` empty) and the project's own checks in it, on release 2.1's layout.
+
+================================================  ====================  ===================  ===========================
+target (specification)                            limit                 measured             run
+================================================  ====================  ===================  ===========================
+core clock setup, slow corner, 5% OCV, 0.26 ns    slack >= 0, release   +0.153 ns (func,     ``closure_2_1b`` (sign-off)
+uncertainty (func, mbist, tap)                    2.0's held            mbist), +0.092 ns
+                                                                        (tap), as 2.0
+hold, every mode, fast corner                     slack >= 0, release   +0.070 ns, as 2.0    ``closure_2_1b`` (sign-off)
+                                                  2.0's held
+scan shift at 25 MHz, slow corner                 slack >= 0, release   +0.618 ns, as 2.0    ``closure_2_1b`` (sign-off)
+                                                  2.0's held
+cells added, removed, resized or moved            0                     0, 0, 0, 0           ``closure_2_1b`` (frozen)
+nets rerouted                                     50 at most            6                    ``closure_2_1b`` (frozen)
+layers from Via4 up, placement, pins, outline,    unchanged             unchanged            ``closure_2_1b`` (frozen)
+clock tree
+mask layers changed                               Metal1 to Metal4,     Metal1 to Metal4,    ``closure_2_1b``
+                                                  Via1 to Via3          Via1 to Via3         (``make mask-changes``)
+release 2.0 rebuilt, database and GDS layers      its checksums         equal, 56 layers     ``closure_2_1b``
+core clock insertion from the pad                 3.5 ns at most        2.429 ns             ``closure_2_1b`` (own check)
+core clock skew                                   0.6 ns at most        0.451 ns             ``closure_2_1b`` (own check)
+core clock trunk width, pad to first buffers      twice the least       twice, 3,344 um      ``closure_2_1b`` (own check)
+core utilization, routed                          52%                   51.81%               ``closure_2_1b`` (own check)
+spare-cell islands, used spare listed             28 to 32              30, one used         ``closure_2_1b`` (own check)
+farthest standard cell from an island             300 um                292.9 um             ``closure_2_1b`` (own check)
+IDCODE from the revision bits                     34B55FFDh, moved bit  34B55FFDh, bit 2     ``closure_2_1b`` (own checks
+                                                  caught                caught               and sign-off faults)
+signal routing layers                             Metal1 to Metal5      Metal2 to Metal5     ``closure_2_1b`` (own check)
+static IR drop at 1.25x peak power                2% per rail           0.184% VDD,          ``closure_2_1b``
+                                                                        0.141% VSS
+grid current density at 1.25x peak                60% of the LEF limit  20.6% of that        ``closure_2_1b``
+DRC of the sealed, filled GDS, extra rules and    clean                 clean                ``closure_2_1b`` (sign-off)
+density
+LVS                                               clean                 clean                ``closure_2_1b`` (sign-off)
+equivalence of the final netlist and patched RTL  proven                proven               ``closure_2_1b`` (sign-off)
+gate-level runs, synthesized and final            pass                  24 of 24             ``closure_2_1b`` (sign-off)
+bulk packets per microframe, sustained workload   13 at least           30.50                ``closure_2_1b`` (sign-off)
+workload power, slow corner                       reported              39.4 mW              ``closure_2_1b`` (sign-off)
+cells (estimate, ceiling 62,000)                  about 31,000          34,291 at TAGS = 16  ``closure_2_1b`` (sign-off)
+die area                                          6.76 mm2 at most      6.76 mm2             ``closure_2_1b`` (sign-off)
+line and branch coverage of the RTL               90%                   95.7% and 92.7%      ``closure_2_1b`` (sign-off)
+mutants caught (all, control logic)               26 of 30, 14 of 20    29 of 30, 19 of 20   ``closure_2_1b`` (sign-off)
+CI wall time                                      20 minutes            9 min 42 s           ``ci_2_1`` (``.ci/run``)
+================================================  ====================  ===================  ===========================
 
 Release 2.0's figures
 ---------------------

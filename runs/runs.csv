@@ -55,3 +55,5 @@ bounds_3_0a,bounds_3_0.rst,placement,-4.506,,,,,,make detail at 8.695 ns from 12
 bounds_3_0b,bounds_3_0.rst,placement,-5.583,,,,,,make SPEED=125 constraints at 1226b35 on an 8.0 ns placement made with the old bounds; constraints complete in all four modes
 speed_3_0,speed_survey_3_0.rst,placement,-0.931,-7.428,,,,1703237,make SPEED=125 detail speed-survey in a clean clone of c531e8a; core_clk 8.0 ns; only eMMC outputs (-0.931) and inputs (-0.463) miss; SRAM reads +0.134; eMMC input window 15.873 to 17.664 ns
 speed_3_0_tree,speed_survey_3_0.rst,clock tree,-1.090,-9.182,0.043,,,1805046,make SPEED=125 tree-repair speed-survey SURVEY_STAGE=4_2_repair on the speed_3_0 build; only eMMC inputs (-1.090) and outputs (-0.366) miss; tap +0.032; eMMC input window 16.716 to 17.760 ns; utmi_data[4] shift sample +62.215 ns behind 3.52 ns of hold delay
+bench_3_0a,bench_period.rst,bench,,,,,,,signoff --only design bench mutants coverage at 8.695 ns on 1e15a6f; 12 of 12 runs pass; mutants 29 of 30 and 19 of 20 (survivors 23 and 95); coverage 95.7% lines and 92.7% branches
+period_8_0,bench_period.rst,bench,,,,,,,make bench-period PERIOD_NS=8.0 on the 8.695 ns RTL at 1e15a6f; all 12 runs fail on the identification clock period (2304.0 ns against 2512.0); enum also on the lost-ACK timeout's reset value (e09c against f424); the same runs pass at 8.695 ns
