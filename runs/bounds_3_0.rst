@@ -94,6 +94,11 @@ The boundary register's samples of the UTMI data pads have about 65 ns of slack 
 so the hold delay on those pads no longer counts against a bound that follows the core clock. Their TAP-mode hold
 still needs it.
 
+Run ``bounds_3_0c`` repeated the check at 8.0 ns on a placement made with these bounds, the placed database of the
+survey run ``speed_3_0`` (``make SPEED=125 -o build/flow_125/3_5_place.odb constraints`` at ``c531e8a``). Every mode
+again ended ``constraints complete``, with worst setup slack -5.010 ns in func and mbist (the eMMC outputs against the
+ideal forwarded clock), +14.712 ns in shift and +0.134 ns in tap.
+
 Sign-off's early check on the 8.695 ns placement (``make -o build/flow/3_5_place.odb early``) passed lock, sdc,
 constrained and exceptions in every mode::
 
@@ -113,7 +118,6 @@ Not checked here:
 
 - The clock tree, routing and sign-off timing. The ``core_clk`` pin's sample and the eMMC sample's 8.4 ns lag are
   figures with ideal clocks, and the lag is release 2.1's.
-- An 8.0 ns placement made with these bounds. ``bounds_3_0b`` was placed and repaired against the old ones.
 - Sign-off's early check at 8.0 ns, since the speed grade has no sign-off configuration yet.
 - The flush handshake's 12-cycle wait at 8.0 ns. It is 96 ns against two PHY periods of 66.7 ns (104 ns at
   8.695 ns), and the one-core-period bound on its levels assumes that margin. The RTL's derivation of it was not

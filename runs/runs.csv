@@ -58,3 +58,4 @@ speed_3_0_tree,speed_survey_3_0.rst,clock tree,-1.090,-9.182,0.043,,,1805046,mak
 bench_3_0a,bench_period.rst,bench,,,,,,,signoff --only design bench mutants coverage at 8.695 ns on 1e15a6f; 12 of 12 runs pass; mutants 29 of 30 and 19 of 20 (survivors 23 and 95); coverage 95.7% lines and 92.7% branches
 period_8_0,bench_period.rst,bench,,,,,,,make bench-period PERIOD_NS=8.0 on the 8.695 ns RTL at 1e15a6f; all 12 runs fail on the identification clock period (2304.0 ns against 2512.0); enum also on the lost-ACK timeout's reset value (e09c against f424); the same runs pass at 8.695 ns
 ci_3_0b,,CI,,,,,,,.ci/run on a clean clone of 883c9fb with an empty HOME on a quiet machine; passed in 11 minutes 38 s; bench 17 of 17 (runs 216 s together); mutants 577 s with survivors 23 and 95; constraints complete in all four modes; placed core proven equal to its RTL with 390 unused spares left out; early sign-off 4 passed; floorplan and scan targets met with revision bits 4h
+bounds_3_0c,bounds_3_0.rst,placement,-5.010,,,,,,make SPEED=125 constraints at c531e8a on the speed_3_0 placement made with the restated bounds; constraints complete in all four modes; shift +14.712; tap +0.134
