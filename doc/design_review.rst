@@ -373,7 +373,8 @@ data pads again on the speed grade's layout.
        crossings whose own logic counts core cycles follow the core clock (``runs/bounds_3_0.rst``). The sample has
        +62.2 ns after the tree at 8.000 ns behind 3.52 ns of hold delay. The hold repair on the UTMI data pads is
        planned again with the speed grade's routed tree.
-     - the constraint check of every mode at both periods (``bounds_3_0a``, ``bounds_3_0b``); ``speed_3_0`` and
+     - the constraint check of every mode at both periods (``bounds_3_0a``, ``bounds_3_0b``, ``bounds_3_0c``);
+       ``speed_3_0`` and
        ``speed_3_0_tree`` (section Shift sample)
    * - G5
      - The plan took +0.153 ns as the worst slack at 8.695 ns, but the TAP mode had +0.092 ns.
