@@ -497,7 +497,8 @@ an equal one still changes the count.
 
 ``make gds-record`` wrote ``eco/release_2_0_gds.sha256`` from ``7_eco.gds`` of the ``closure_2_0`` build: 56 layers
 and datatypes, 71,993,731 shapes. ``make gds-base-check`` holds a rebuilt release 2.0 to that record, and
-``make mask-changes`` compares the fix's ``build/eco/8_eco.gds`` with it and writes ``build/eco/mask_changes.txt``.
+``make mask-changes`` compares the fix's ``build/eco/8_eco.gds`` with it and writes ``build/eco/mask_changes.txt``
+(these targets and the record stay in ``c414d54`` and left main with release 2.1's other stages).
 The list fails when a layer outside Metal1 to Metal4 and Via1 to Via3 differs, in any datatype and fill included,
 and also when no layer differs at all. The record was made with ``FLOW_DIR`` on the ``closure_2_0`` build and make's
 ``-o`` on that build's ``7_eco.gds``, because the GDS rule reaches back through the whole flow and would run it again
