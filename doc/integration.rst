@@ -352,13 +352,13 @@ also changes its descriptor's length byte and the directory entry in ``usb_descr
 Hand-off views
 ==============
 
-``make views`` builds the views below into ``build/views`` after the sign-off run, from the routed, sealed and
-filled chip (``build/flow/7_eco``), and reads each one back with a tool. Release 2.1's views come from its metal-only
-fix, ``build/eco/8_eco``, in a clone of ``c414d54``, and release 2.0's by ``make RELEASE=2.0 views`` there. It runs after ``make signoff``, because the SPEF files and
-the Liberty models are taken from sign-off's own extraction of the layout, and it stops if that extraction is missing
-or older than the routed DEF. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and a
-check keeps its log in ``checks`` only when it passes. The views of releases 1.0 and 1.1 are built the same way in a
-clone of their release commits (``runs/releases.rst``).
+``make views`` builds the views below into ``build/views`` after the sign-off run, from the routed, sealed and filled
+chip (``build/flow/7_eco``), and reads each one back with a tool. Release 2.1's views come from its metal-only fix,
+``build/eco/8_eco``, in a clone of ``c414d54``, and release 2.0's by ``make RELEASE=2.0 views`` there. It runs after
+``make signoff``, because the SPEF files and the Liberty models are taken from sign-off's own extraction of the layout,
+and it stops if that extraction is missing or older than the routed DEF. The corners are ``slow_1p08V_125C``,
+``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and a check keeps its log in ``checks`` only when it passes. The views of
+releases 1.0 and 1.1 are built the same way in a clone of their release commits (``runs/releases.rst``).
 
 ==============================  ===========================================================================
 view                            contents
