@@ -16,7 +16,7 @@ uncertainty of ``constraints/board.sdc`` and the mode files. On the placed datab
 corner and 1.52 to 2.07 ns at the fast one. After the tree every clock is propagated.
 
 Synthesis gave 34,017 cells (34,253 at 8.695 ns in CI run ``ci_3_0a``), and placement used 48% of the core with
-1,703,237 um2, against 1,709,449 um2 at 8.695 ns. The period costs no area at this stage.
+1,703,237 um2, against 1,709,449 um2 at 8.695 ns in ``ci_3_0a``. The period costs no area at this stage.
 
 Misses by cause
 ---------------
@@ -53,11 +53,11 @@ tap    +0.134           +0.032
 shift  +14.712          +9.759
 =====  ===============  ======================
 
-Only the eMMC ports miss. Every register path inside the core meets 8.000 ns once placed and repaired, the SRAM
-reads with the least room. The TAP mode's worst path in release 2.1, BIST data into ``A_BIST_DIN``, has +1.0 ns here,
-and the worst of release 2.1's functional mode was an eMMC output, as it is here. Setup usually reads about 0.6 ns
-worse after global routing than after the tree, so the SRAM reads and the reset release, with under 0.05 ns after
-the tree, are where routing will bite next.
+Only the eMMC ports miss. Every register path inside the core meets 8.000 ns once placed and repaired, the SRAM reads
+with the least room. The TAP mode's worst path in release 2.1, BIST data into ``A_BIST_DIN``, has +2.1 ns placed and
++1.0 ns after the tree, and the worst of release 2.1's functional mode was an eMMC output, as it is here. Setup usually
+reads about 0.6 ns worse after global routing than after the tree, so the SRAM reads and the reset release, with under
+0.05 ns after the tree, are where routing will bite next.
 
 Worst paths
 -----------
