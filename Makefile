@@ -8,18 +8,10 @@ include tools/sim.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-# Speed grade: SPEED=125 runs the flow with the core clock at 8.0 ns in the functional, BIST and TAP modes, in a
-# build folder of its own
-SPEED ?=
-ifeq ($(SPEED),)
-  FLOW_DIR := build/flow
-else ifeq ($(SPEED),125)
-  FLOW_DIR := build/flow_125
-  CORE_PERIOD := 8.0
-  export CORE_PERIOD
-else
-  $(error SPEED is empty or 125, not $(SPEED))
-endif
+# Core clock period in the functional, BIST and TAP modes (125 MHz)
+CORE_PERIOD ?= 8.0
+export CORE_PERIOD
+FLOW_DIR := build/flow
 export FLOW_DIR
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -105,8 +97,8 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_route.odb flow/final.tcl flow/scenes.tc
 
 # Sign-off's own extraction of the routed chip, which the timing ECO reads
 ECO_SPEF := $(FLOW_DIR)/eco_signoff/parasitics/slow_1p08V_125C.spef
-$(ECO_SPEF): $(FLOW_DIR)/6_final.odb signoff/kourou_udc.toml
-	signoff run signoff/kourou_udc.toml --only parasitics -D layout=6_final --out $(FLOW_DIR)/eco_signoff
+$(ECO_SPEF): $(FLOW_DIR)/6_final.odb signoff/kourou_udc_125.toml
+	signoff run signoff/kourou_udc_125.toml --only parasitics -D layout=6_final --out $(FLOW_DIR)/eco_signoff
 
 # Timing ECO on the routed chip: repair on sign-off's parasitics, the router again over the changed nets, fill cells
 eco: $(FLOW_DIR)/7_eco.odb
@@ -115,7 +107,7 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb $(ECO_SPEF) flow/eco.tcl flow/sce
 
 # The chip that the own checks, the views and sign-off read
 LAYOUT := $(FLOW_DIR)/7_eco
-SIGNOFF_CONFIG := signoff/kourou_udc.toml
+SIGNOFF_CONFIG := signoff/kourou_udc_125.toml
 BSDL ?= doc/bsdl/kourou_udc_3_0.bsd
 REVISION_FAULT_BIT := 0
 REVISION_VERSION := 4
@@ -149,7 +141,7 @@ BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 GATE_NETLIST ?= $(LAYOUT).v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 NETLIST_RUNS := mbist jtag
-NETLIST_PERIOD_NS ?= $(or $(CORE_PERIOD),8.695)
+NETLIST_PERIOD_NS ?= $(CORE_PERIOD)
 X_CHECK_ARGS ?=
 
 # Scan shift through every chain of the routed netlist at 40 ns, test mode loaded through the TAP
@@ -211,7 +203,7 @@ equiv: $(FLOW_DIR)/3_5_place.odb
 
 # Constraints and taps of the placed design, before routing
 early: $(FLOW_DIR)/3_5_place.odb
-	signoff run signoff/kourou_udc.toml --early $(FLOW_DIR)/3_5_place.def
+	signoff run signoff/kourou_udc_125.toml --early $(FLOW_DIR)/3_5_place.def
 
 # No signal wire above Metal5 on the routed layout; port pins above it only on the bond pads
 BOND_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
@@ -351,7 +343,7 @@ speed-survey: $(FLOW_DIR)/$(SURVEY_STAGE).odb flow/speed_survey.tcl scripts/spee
 	    $(PNR) flow/speed_survey.tcl > $(SURVEY_DIR)/$${run%:*}_$${run#*:}.log 2>&1 \
 	    || { tail -5 $(SURVEY_DIR)/$${run%:*}_$${run#*:}.log; exit 1; }; \
 	done
-	python3 scripts/speed_survey.py $(SURVEY_DIR) --period $(or $(CORE_PERIOD),8.695) | tee $(SURVEY_DIR)/summary.txt
+	python3 scripts/speed_survey.py $(SURVEY_DIR) --period $(CORE_PERIOD) | tee $(SURVEY_DIR)/summary.txt
 	grep -q '^SURVEY DONE' $(SURVEY_DIR)/summary.txt
 
 # Picture of the placed layout for the run records
@@ -364,9 +356,9 @@ layout-picture: $(LAYOUT).odb scripts/picture.tcl
 
 # The testbench's runs from design.json on the RTL with the simulator at core period PERIOD_NS, one log a run in
 # build/bench_period/PERIOD_NS; BENCH_RUNS picks runs by test name
-PERIOD_NS ?= 8.695
+PERIOD_NS ?= $(CORE_PERIOD)
 BENCH_RUNS ?=
-BENCH_PERIOD_DIR = build/bench_period/$(PERIOD_NS)
+BENCH_PERIOD_DIR ?= build/bench_period/$(PERIOD_NS)
 .PHONY: bench-period
 bench-period:
 	mkdir -p $(BENCH_PERIOD_DIR)

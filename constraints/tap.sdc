@@ -3,9 +3,9 @@
 # Test clock
 create_clock -name jtag_tck -period 100.0 [get_ports jtag_tck]
 
-# Core clock, 8.695 ns unless a speed grade sets core_period (8.0 ns for 125 MHz)
+# Core clock, 125 MHz unless core_period is set before this file is read
 if {![info exists ::core_period]} {
-  set ::core_period 8.695
+  set ::core_period 8.0
 }
 create_clock -name core_clk -period $::core_period [get_ports core_clk]
 

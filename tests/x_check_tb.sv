@@ -74,7 +74,7 @@ module x_check_tb;
   bind sg13g2_IOPadTriOut16mA x_check_pad u_x_check (.data(c2p), .enable(c2p_en));
   bind sg13g2_IOPadInOut16mA x_check_pad u_x_check (.data(c2p), .enable(c2p_en));
 
-  initial forever #(8.695 / 2.0) core_clk = ~core_clk;
+  initial forever #(8.0 / 2.0) core_clk = ~core_clk;
   initial forever #(33.333 / 2.0) utmi_clk = ~utmi_clk;
   initial begin
     #(23.0);
