@@ -50,3 +50,28 @@ proc clock_root {iterm} {
   }
   return ""
 }
+
+# True where a flop's clock passes an odd number of inverters from its root, as for the falling-edge eMMC outputs
+proc clock_inverted {iterm} {
+  set inverted 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_inv} $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $inverted
+}

@@ -7,16 +7,26 @@ source flow/scan.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Scan flops by tree, each tree in bands of rows, alternate bands run back
+# Scan flops by tree, each tree in bands of rows, alternate bands run back. Falling-edge flops go to the chain
+# heads, one chain after another: between two rising-edge flops one would take its bit in the same shift cycle as
+# the next flop and shorten the chain by one.
 set flops {}
+set falling {}
 foreach inst [$block getInsts] {
   if {[regexp {^sg13g2_sdfrbp} [[$inst getMaster] getName]] && ![string match $scan_spares [$inst getName]]} {
     lassign [$inst getLocation] x y
     set band [expr {int([ord::dbu_to_microns $y] / $scan_band)}]
     set along [expr {$band % 2 ? -$x : $x}]
-    lappend flops [list [clock_root [$inst findITerm CLK]] $band $along $inst]
+    set entry [list [clock_root [$inst findITerm CLK]] $band $along $inst]
+    if {[clock_inverted [$inst findITerm CLK]]} {
+      lappend falling $entry
+    } else {
+      lappend flops $entry
+    }
   }
 }
+set falling [lsort -integer -index 2 $falling]
+set falling [lsort -integer -index 1 $falling]
 set flops [lsort -integer -index 2 $flops]
 set flops [lsort -integer -index 1 $flops]
 set flops [lsort -index 0 $flops]
@@ -68,10 +78,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set from [lindex $heads $chain]
   set tree ""
   set previous ""
-  for {set index $start} {$index < $end} {incr index} {
-    lassign [lindex $flops $index] root band along inst
-    # A lock-up latch, open while the clock is low, where the chain passes to another tree
-    if {$previous ne "" && $root ne $tree} {
+  set members {}
+  for {set index $chain} {$index < [llength $falling]} {incr index $scan_chains} {
+    lappend members [concat [lindex $falling $index] 1]
+  }
+  set heads_falling [llength $members]
+  foreach entry [lrange $flops $start [expr {$end - 1}]] {
+    lappend members [concat $entry 0]
+  }
+  set previous_falling 0
+  foreach member $members {
+    lassign $member root band along inst inverted
+    # A lock-up latch, open while the clock is low, where the chain passes to another tree. After a falling-edge
+    # flop the next one has half a shift cycle already.
+    if {$previous ne "" && $root ne $tree && !$previous_falling} {
       set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] "scan_lockup_$chain\_$lockups"]
       [$latch findITerm D] connect $from
       [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
@@ -86,6 +106,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set from [output_net $inst]
     set tree $root
     set previous $inst
+    set previous_falling $inverted
   }
   # A buffer from the last flop takes the tie's place on the placeholder net, so the flop keeps its own loads
   # and the equivalence check can tie the placeholder low again by taking the buffer out
@@ -99,10 +120,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
-  puts $report "chain $chain [expr {$end - $start}] [lindex $scan_inputs $chain] [$buffer getName] [$tail getName] [$previous getName]"
+  puts $report "chain $chain [llength $members] [lindex $scan_inputs $chain] [$buffer getName] [$tail getName] [$previous getName]"
+  if {$heads_falling} {
+    puts "chain $chain starts with $heads_falling falling-edge flops"
+  }
   set start $end
 }
 close $report
-puts "scan chains: $scan_chains of $total flops, $lockups lock-up latches"
+puts "scan chains: $scan_chains of [expr {$total + [llength $falling]}] flops ([llength $falling] falling-edge at the heads), $lockups lock-up latches"
 
 write_db $flow_dir/3_2_stitch.odb
