@@ -68,11 +68,13 @@ Release 1.1's README gave its routed utilization as 51.7%, from ``closure_1_1``'
 own layout (``build/eco/8_eco.odb`` of the ``closure_1_1`` build), release 1.1 used 51.72% of the core, 1,004,167 um2
 of cells with 818,457 um2 of macros. The check now reads the layout of the release it is run for.
 
-Main no longer builds any of these releases. It holds release 3.0's sources, the 125 MHz speed grade, which carry
-release 2.1's function with revision bits 4h (IDCODE 44B55FFDh), and its ``make signoff`` builds a new layout of them
-at 8.695 ns that is not a release. Release 2.1's metal-only stages, release 2.0's checksums and GDS record and the
-second sign-off level left main after ``c414d54``, which is the last commit that builds release 2.1 and the one to
-use for its rebuild (its release commit ``91987f8`` builds the same chip, and ``c414d54`` adds only records).
+Main no longer builds any of these releases. Releases 1.0 to 2.1 are rebuilt from their own commits, each with
+the sign-off configuration ``signoff/kourou_udc.toml`` (``kourou_udc_eco1.toml`` and ``kourou_udc_eco2.toml`` for
+1.1 and 2.1) and the limits ``signoff/kourou_udc.limits.toml`` that the commit holds. Main holds release 3.0, the
+125 MHz speed grade, with the one level ``kourou_udc_125``; the 115 MHz level and its limits left main after
+``e04c788``. Release 2.1's metal-only stages, release 2.0's checksums and GDS record and the second sign-off level
+left main after ``c414d54``, which is the last commit that builds release 2.1 and the one to use for its rebuild
+(its release commit ``91987f8`` builds the same chip, and ``c414d54`` adds only records).
 
 Each release is rebuilt under the lock that it was signed off under. Sign-off's lock check compares the project with
 the lock in force when it runs, and that lock now holds the speed grade's limits and no longer holds ``rtl/``,
