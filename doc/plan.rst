@@ -191,8 +191,12 @@ Pipelining rules
 
 Every unit keeps to these rules.
 
-- An SRAM output goes straight into a register placed at the macro's pins. The 512x32 read access is 6.4 to 6.6 ns at
-  the slow corner, which leaves about 1.3 ns for wire and setup after derate and uncertainty.
+- Each SRAM data output drives exactly one register, placed at the macro's pins, with no gate, multiplexer or clock
+  gate in front of it. The 512x32 read access is 6.4 to 6.7 ns at the slow corner, which leaves about 0.7 ns for wire
+  and setup after derate and uncertainty.
+- That register loads every cycle. This is safe because the macro holds its output until the next read, and every
+  port takes its read data exactly one cycle after the access. A register loaded only on a functional read would
+  miss the BIST reads, because the ports are idle during memory BIST.
 - SRAM inputs come from registers through at most one 2:1 multiplexer.
 - The crossbar grants each bank to one port a cycle, registers the bank inputs and outputs and each port's 8:1 read
   multiplexer. Each port keeps a small word FIFO, so a lost arbitration stalls nobody.
@@ -354,8 +358,9 @@ full with the LBA and the length. A failed device task ends its tag in CHECK CON
 read, 0Ch for a write).
 
 Every macro sits behind a wrapper (``mem_512x32``, ``mem_64x64``) that ties ``A_DLY`` high, brings out the BIST port
-and compares March reads locally. The read data goes straight into a register and is compared a cycle later, three
-register stages after the read.
+and compares March reads locally. The wrapper's output register is the one register behind the data output, and it
+serves the port and the March compare alike. The compare takes it a cycle after it loads, three register stages after
+the read.
 
 Throughput
 ==========
@@ -577,8 +582,8 @@ cells and reads 51.6%.
 SRAM read path
 --------------
 
-With a 6.6 ns access, 5% late derate on it (0.33 ns) and 0.26 ns of setup uncertainty, 8.695 - 6.93 - 0.26 = 1.5 ns
-remain for the wire to the capture register and its setup, about 1.3 ns after setup. The capture register must sit at
+With a 6.7 ns access, 5% late derate on it (0.33 ns) and 0.26 ns of setup uncertainty, 8.000 - 7.02 - 0.26 = 0.72 ns
+remain for the wire to the capture register and its setup, about 0.5 ns after setup. The capture register must sit at
 the macro's pins.
 
 Clock insertion
