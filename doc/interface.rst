@@ -961,10 +961,12 @@ are not on the chains.
 Resets
 ======
 
-Each reset asserts asynchronously and releases synchronously to the clock of its domain. While the logic behind a
-crossing FIFO is in reset, both sides of every crossing FIFO flush, the core side shows no received entry and takes no
-transmit entry, and the packet engine NAKs every bulk endpoint. The flush ends when both sides' pointers are zero, so
-the first access after any reset finds empty FIFOs.
+Each reset asserts asynchronously and releases synchronously to the clock of its domain. On ``core_clk`` every unit
+leaves the chip or core reset in the same core cycle, after the third rising edge once ``core_rst_n`` has risen or the
+Mass Storage Reset's four cycles have ended. While the logic behind a crossing FIFO is in reset, both sides of every
+crossing FIFO flush, the core side shows no received entry and takes no transmit entry, and the packet engine NAKs
+every bulk endpoint. The flush ends when both sides' pointers are zero, so the first access after any reset finds
+empty FIFOs.
 
 .. list-table::
    :header-rows: 1

@@ -143,6 +143,27 @@ UTMI        chip reset only, held until ``utmi_clk`` has run 16       packet eng
 TAP         ``jtag_trst_n``, or five TCK cycles with TMS high         TAP and boundary register only
 ==========  ========================================================  ===============================================
 
+The chip and core resets each have one two-stage synchronizer (``reset_sync``) on ``core_clk`` in the test region.
+Its output does not drive the units directly. It feeds one release stage (``reset_stage``) in every floorplan region
+that the reset clears: a single register ``release_n`` with asynchronous assert and synchronous release, placed among
+its loads, so that every recovery path from it is short and local. The stages of one reset all take the same
+synchronizer output, so every unit leaves that reset in the same core cycle. A unit's reset rises after the third
+rising ``core_clk`` edge once the pad or the Mass Storage Reset request has released it, one cycle later than from the
+synchronizer alone. Assertion is not delayed, because the synchronizer's output clears every stage at once. The UTMI
+domain keeps its own synchronizer and has no stage.
+
+=============================  =====  ==========================================================================
+stage                          reset  units
+=============================  =====  ==========================================================================
+``u_reset_usb_side_chip``      chip   line-state monitor, configuration registers
+``u_reset_usb_side_core``      core   core side of the crossing FIFOs and the flush handshake
+``u_reset_control_core``       core   transport, task table, status builder
+``u_reset_bank_array_core``    core   sector buffer with its spine
+``u_reset_emmc_side_chip``     chip   eMMC host's bus setup, identification and pins
+``u_reset_emmc_side_core``     core   eMMC host's queue side
+``u_reset_test_chip``          chip   BIST controller
+=============================  =====  ==========================================================================
+
 A USB bus reset is not a domain reset. The line-state machine runs the chirp, then clears the address, configuration,
 toggles, halts and endpoint state in one cycle and sends a bus-reset event to the core. The core answers it exactly as
 it answers a core reset for the data path. It flushes both sides of every crossing FIFO, drops every task and slot, and
@@ -162,8 +183,8 @@ A line-state monitor on ``core_clk`` samples ``utmi_linestate`` through synchron
 ``utmi_suspend_n``. It also drives ``utmi_reset`` to the PHY after a chip reset.
 
 In test mode every domain's asynchronous reset comes straight from the ``core_rst_n`` pad through a multiplexer in each
-reset synchronizer, and the Mass Storage Reset request is gated off, so a shifted value never resets a domain.
-``jtag_trst_n`` needs a board pull-down, because the kit has no pull cells.
+reset synchronizer and each release stage, and the Mass Storage Reset request is gated off, so a shifted value never
+resets a domain. ``jtag_trst_n`` needs a board pull-down, because the kit has no pull cells.
 
 Modes
 =====

@@ -95,14 +95,14 @@ reason = "the pads carry the boundary register's values and TCK-timed inputs, wh
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func", "mbist", "tap"]
-reason = "asynchronous chip reset, released through two-stage reset synchronizers on core_clk and utmi_clk"
+reason = "asynchronous chip reset, released through two-stage reset synchronizers on core_clk and utmi_clk; on core_clk each region's release stage then takes the synchronizer's output one cycle later, inside the one clock"
 
 # In scan mode every domain's reset comes straight from the pad through the test multiplexers
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift"]
-reason = "test mode takes each domain's reset from the pad through the reset synchronizers' test multiplexers, so that a shifted value never resets a domain; the tester holds the pad through shift and capture"
+reason = "test mode takes each domain's reset from the pad through the test multiplexers of the reset synchronizers and of the core regions' release stages, so that a shifted value never resets a domain; the tester holds the pad through shift and capture"
 
 # TAP reset
 [[crossing]]
