@@ -175,6 +175,15 @@ acknowledge handshake and show full and empty until the acknowledge returns. The
 finds both pointers at zero. While the logic behind a crossing is in reset, the other side takes no transfer into it
 and the packet engine NAKs the bulk endpoints.
 
+The handshake counts two waits of twelve core cycles. After a core reset the request stands at once, but an
+acknowledge from before the reset may still be on its way back. The core therefore trusts an acknowledge only after the
+first wait, when the request has passed the UTMI side's synchronizer and that side holds its pointers at zero. Once it
+has the acknowledge, the core zeroes its own pointers and holds the request for the second wait, so that the zeroed
+Gray pointers reach the UTMI side's synchronizers before that side is released. Each wait covers one level crossing
+into the UTMI domain. The level arrives within one core period (the crossing bound, 8.0 ns) and passes a two-stage
+synchronizer within two PHY periods (66.7 ns), 74.7 ns in all. Twelve cycles are 96.0 ns at 8.000 ns, which leaves
+21.3 ns (104.3 ns and 29.0 ns at 8.695 ns). Twelve cycles would still do at a core period of 6.1 ns.
+
 On a core reset the eMMC host ends any transfer in flight, waits for busy, sends CMD48 to discard the whole device
 queue and keeps the bus setup (width, DDR, queue enable), which sits on the chip reset.
 
