@@ -1,35 +1,55 @@
-# eMMC port against the forwarded clock at the emmc_clk pin, in the func and mbist modes
+# eMMC port at the emmc_clk pin, in the func and mbist modes
 
-# Data on both edges
+# Outputs against the forwarded clock, data on both edges
 set_output_delay -clock emmc_clk -max 7.0 [get_ports {emmc_dat[*]}]
 set_output_delay -clock emmc_clk -min 0.0 [get_ports {emmc_dat[*]}]
 set_output_delay -clock emmc_clk -clock_fall -add_delay -max 7.0 [get_ports {emmc_dat[*]}]
 set_output_delay -clock emmc_clk -clock_fall -add_delay -min 0.0 [get_ports {emmc_dat[*]}]
-set_input_delay -clock emmc_clk -max 7.0 [get_ports {emmc_dat[*]}]
-set_input_delay -clock emmc_clk -min 0.0 [get_ports {emmc_dat[*]}]
-set_input_delay -clock emmc_clk -clock_fall -add_delay -max 7.0 [get_ports {emmc_dat[*]}]
-set_input_delay -clock emmc_clk -clock_fall -add_delay -min 0.0 [get_ports {emmc_dat[*]}]
 
 # Command and device reset on the rising edge
 set_output_delay -clock emmc_clk -max 7.0 [get_ports {emmc_cmd emmc_rst_n}]
 set_output_delay -clock emmc_clk -min 0.0 [get_ports {emmc_cmd emmc_rst_n}]
-set_input_delay -clock emmc_clk -max 7.0 [get_ports emmc_cmd]
-set_input_delay -clock emmc_clk -min 0.0 [get_ports emmc_cmd]
 
-# Output registers load only in the core cycle before each emmc_clk edge (a testbench assertion proves it), so hold
-# has one core cycle
+# The output registers launch on the falling core_clk edge half a core cycle after an emmc_clk edge, and only there
+# (a testbench assertion proves it), so setup runs 12 ns from that launch to the next emmc_clk edge. Left alone, the
+# timer would take the falling edge 4 ns ahead of the capturing edge.
+set_multicycle_path -setup -start 2 -from [get_clocks core_clk] -to [get_ports {emmc_dat[*] emmc_cmd emmc_rst_n}]
+# Hold of the same launch is checked against the emmc_clk edge 4 ns before it, which the setup multicycle moved on
 set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to [get_ports {emmc_dat[*] emmc_cmd emmc_rst_n}]
 
-# Input registers load only two core cycles after the launching emmc_clk edge (a testbench assertion proves it)
-set_multicycle_path -setup -end 2 -from [get_ports {emmc_dat[*] emmc_cmd}] -to [get_clocks core_clk]
+# Inputs against the returned clock, which has the pin's edges: data on both edges, command on the rising edge. The
+# rising-edge capture takes the falling edge's bit in DDR and the rising edge's bit otherwise, and the falling-edge
+# capture takes the rising edge's bit, so every pair of edges is timed; each pair that carries no bit has more room
+# than the one that does.
+set_input_delay -clock emmc_clk_return -max 7.0 [get_ports {emmc_dat[*]}]
+set_input_delay -clock emmc_clk_return -min 0.0 [get_ports {emmc_dat[*]}]
+set_input_delay -clock emmc_clk_return -clock_fall -add_delay -max 7.0 [get_ports {emmc_dat[*]}]
+set_input_delay -clock emmc_clk_return -clock_fall -add_delay -min 0.0 [get_ports {emmc_dat[*]}]
+set_input_delay -clock emmc_clk_return -max 7.0 [get_ports emmc_cmd]
+set_input_delay -clock emmc_clk_return -min 0.0 [get_ports emmc_cmd]
 
-# Hold of that two-cycle capture stays at the launching edge
-set_multicycle_path -hold -end 1 -from [get_ports {emmc_dat[*] emmc_cmd}] -to [get_clocks core_clk]
+# Transfer into core_clk. A capture is taken into core_clk two core cycles after the core edge that made its emmc_clk
+# edge, and only then (a testbench assertion proves it). The returned edge reaches a capture register at most about
+# 7 ns after that core edge (the divider, the pad out and back, the clock multiplexer and the capture clock tree, with
+# skew), and the timer cannot trace that latency through the pad, so the path from the capture register is bounded
+# by what remains of the 16 ns, one core period.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks emmc_clk_return] -to [get_clocks core_clk]
+# The capture holds its bit for 32 ns, until the same returned edge comes again, long after the transfer
+set_false_path -hold -from [get_clocks emmc_clk_return] -to [get_clocks core_clk]
+
+# Scan chains reach the capture registers from a UTMI data pad at a chain head, and leave them for the PHY domain
+# through a lock-up latch. Neither carries functional data, and each gets the bound of the UTMI pads' other loads,
+# one PHY period.
+set_max_delay 33.333 -ignore_clock_latency -from [get_clocks utmi_clk] -to [get_clocks emmc_clk_return]
+set_max_delay 33.333 -ignore_clock_latency -from [get_clocks emmc_clk_return] -to [get_clocks utmi_clk]
+# No hold between unrelated clocks
+set_false_path -hold -from [get_clocks utmi_clk] -to [get_clocks emmc_clk_return]
+# No hold between unrelated clocks
+set_false_path -hold -from [get_clocks emmc_clk_return] -to [get_clocks utmi_clk]
 
 # The boundary register samples the pads on TCK (SAMPLE) while the device runs. The sample is asynchronous and needs
-# only what EXTEST gives the same pads, 70 ns (the TCK period less the 30 ns JTAG budget). The 7 ns input delay
-# counts from the forwarded clock at its pin, which lags the core clock by up to 8.4 ns at the slow corner, so the
-# bound is 85.4 ns rounded up.
-set_max_delay 86.0 -ignore_clock_latency -from [get_ports {emmc_dat[*] emmc_cmd}] -to [get_clocks jtag_tck]
+# only what EXTEST gives the same pads, 70 ns (the TCK period less the 30 ns JTAG budget). The 7 ns input delay counts
+# from the clock at its pin, so the bound is 77 ns.
+set_max_delay 77.0 -ignore_clock_latency -from [get_ports {emmc_dat[*] emmc_cmd}] -to [get_clocks jtag_tck]
 # No hold between unrelated clocks
-set_false_path -hold -from [get_clocks emmc_clk] -to [get_clocks jtag_tck]
+set_false_path -hold -from [get_clocks {emmc_clk emmc_clk_return}] -to [get_clocks jtag_tck]

@@ -9,6 +9,13 @@ create_clock -name core_clk -period $::core_period [get_ports core_clk]
 # Forwarded eMMC clock, toggled by a core_clk register every second cycle
 create_generated_clock -name emmc_clk -source [get_ports core_clk] -divide_by 4 [get_ports emmc_clk]
 
+# Returned eMMC clock, which clocks the eMMC input captures. It is created on the emmc_clk pad's own pin, where the
+# clock turns back into the chip, because the timer follows no clock out through a pad and back in at the same pin.
+# Its edges are the pin's edges, the reference of the eMMC input delays. The capture registers' clock multiplexer
+# passes it while test mode, EXTEST and CLAMP are off, as below.
+create_generated_clock -name emmc_clk_return -source [get_ports emmc_clk] -master_clock emmc_clk -divide_by 1 \
+  [get_pins u_pads.u_pad_e09_emmc_clk/pad]
+
 # PHY clock
 create_clock -name utmi_clk -period 33.333 [get_ports utmi_clk]
 

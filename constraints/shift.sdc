@@ -19,6 +19,10 @@ source constraints/board.sdc
 # SCAN_MODE in the TAP holds test mode, which muxes the scan pads, the PHY domain clock and every reset
 set_case_analysis 1 [get_pins -of_objects [get_nets u_core.u_tap.test_mode] -filter "direction == output"]
 
+# Test mode also turns the eMMC capture registers from the returned clock to core_clk at their clock multiplexer, so
+# they shift and capture on core_clk like every other scan register. The emmc_clk pin is a scan register's output
+# here and returns no clock.
+
 # SCAN_MODE is a private instruction of its own, so EXTEST and CLAMP are off and the pads follow the scan multiplexer
 set_case_analysis 0 [get_pins -of_objects [get_nets u_core.u_tap.extest] -filter "direction == output"]
 # CLAMP selects the same pad multiplexers as EXTEST

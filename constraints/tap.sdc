@@ -25,6 +25,10 @@ set_case_analysis 0 [get_pins -of_objects [get_nets u_core.u_tap.test_mode] -fil
 # multiplexers, so the one case covers both instructions and the functional paths to the pads are left out.
 set_case_analysis 1 [get_pins -of_objects [get_nets u_core.u_tap.extest] -filter "direction == output"]
 
+# EXTEST and CLAMP also turn the eMMC capture registers from the returned clock to core_clk at their clock
+# multiplexer, because the emmc_clk pin now follows the boundary register and returns no clock. They run on core_clk
+# with the rest of the functional logic.
+
 source constraints/crossings.sdc
 
 # Every pad against TCK at the pins

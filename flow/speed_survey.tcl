@@ -55,9 +55,13 @@ proc path_span {path_end} {
 if {$stage ne "3_5_place"} {
   set_propagated_clock [all_clocks]
 } elseif {[llength [get_clocks -quiet emmc_clk]]} {
-  set clock_pad [get_pins u_pads.u_pad_*_emmc_clk/pad]
-  set late [path_span [lindex [find_timing_paths -unconstrained -path_delay max -through $clock_pad] 0]]
-  set early [path_span [lindex [find_timing_paths -unconstrained -path_delay min -through $clock_pad] 0]]
+  # The returned clock starts at the pad's pin, so the path ends at the pad's input and the pad's own arc is added
+  set clock_pad_in [get_pins u_pads.u_pad_*_emmc_clk/c2p]
+  set pad_arc [get_timing_edges -from $clock_pad_in -to [get_pins u_pads.u_pad_*_emmc_clk/pad]]
+  set late [expr {[path_span [lindex [find_timing_paths -unconstrained -path_delay max -through $clock_pad_in] 0]] \
+    + max([get_property $pad_arc delay_max_rise], [get_property $pad_arc delay_max_fall])}]
+  set early [expr {[path_span [lindex [find_timing_paths -unconstrained -path_delay min -through $clock_pad_in] 0]] \
+    + min([get_property $pad_arc delay_min_rise], [get_property $pad_arc delay_min_fall])}]
   puts [format "emmc_clk latency from its divider at the %s corner: %.3f to %.3f ns" $corner $early $late]
   set_clock_latency -source -late $late [get_clocks emmc_clk]
   set_clock_latency -source -early $early [get_clocks emmc_clk]
@@ -165,13 +169,30 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# eMMC inputs into the core registers: the latest arrival here, the earliest at the fast corner
+# eMMC inputs into their capture registers on the returned clock: the latest arrival here, the earliest at the fast
+# corner. Then the worst setup and hold of the eMMC outputs, the input captures and the transfer into core_clk.
 if {$mode eq "func"} {
   set emmc_inputs [get_ports {emmc_dat[*] emmc_cmd}]
   report_checks -path_delay max -from $emmc_inputs -to [all_registers -data_pins] -group_path_count 20 \
     -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 > $out/${name}_emmc_in_max.txt
   report_checks -path_delay min -from $emmc_inputs -to [all_registers -data_pins] -group_path_count 20 \
     -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 > $out/${name}_emmc_in_min.txt
+  set emmc_outputs [get_ports {emmc_dat[*] emmc_cmd emmc_rst_n}]
+  set captures [get_pins -of_objects [get_cells u_core.u_emmc.*capture_*] -filter "direction == input"]
+  set groups [list outputs [list -to $emmc_outputs] inputs [list -from $emmc_inputs -to $captures] \
+    transfer [list -from [get_clocks emmc_clk_return] -to [get_clocks core_clk]]]
+  foreach {group selection} $groups {
+    foreach delay {max min} {
+      set path_end [lindex [find_timing_paths -path_delay $delay {*}$selection] 0]
+      if {$path_end eq ""} {
+        continue
+      }
+      puts [format "eMMC %s %s at the %s corner: %.3f ns, %s" $group [expr {$delay eq "max" ? "setup" : "hold"}] \
+        $corner [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]]
+    }
+    report_checks -path_delay min_max {*}$selection -format full_clock_expanded -digits 3 \
+      > $out/${name}_emmc_$group.txt
+  }
 }
 
 # The boundary register's sample of the UTMI data pads in shift mode

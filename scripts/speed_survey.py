@@ -66,7 +66,7 @@ def cause(row):
 
 
 def emmc_arrivals(path):
-    """Arrival of each eMMC input at its core capture register, after the core edge there that launched its bit."""
+    """Arrival of each eMMC input at its capture register, after the returned edge there that launched its bit."""
     if not path.exists():
         raise SurveyError(f"{path} is missing")
     arrivals = {}
@@ -77,12 +77,12 @@ def emmc_arrivals(path):
             start, edge, end, arrival = words[1], None, None, None
         elif line.startswith("Endpoint:"):
             end = words[1]
-        elif "clock emmc_clk (" in line and edge is None:
+        elif "clock emmc_clk_return" in line and edge is None:
             edge = float(words[-5])
         elif line.strip().endswith("data arrival time") and arrival is None and edge is not None:
             arrival = float(words[0])
         elif "clock network delay" in line and arrival is not None and start and end and end.startswith("u_core.u_emmc."):
-            # The capture register's own clock arrival, so the window counts from the core edge at the register
+            # The capture register's own clock arrival, so the window counts from the returned edge at the register
             value = arrival - edge - float(words[0])
             arrivals[start] = max(arrivals.get(start, value), value) if "max" in path.name \
                 else min(arrivals.get(start, value), value)
@@ -156,7 +156,7 @@ def main():
     half_period = 2.0 * args.period
     start_port, start = max(late.items(), key=lambda item: item[1])
     end_port, end = min(early.items(), key=lambda item: item[1])
-    print("eMMC input window at the capture registers, after the launching core edge at those registers")
+    print("eMMC input window at the capture registers, after the launching returned edge at those registers")
     print(f"  opens  {start:7.3f} ns  latest bit at the slow corner ({start_port})")
     print(f"  closes {half_period + end:7.3f} ns  next bit at the fast corner, {half_period:.1f} ns later plus "
           f"{end:.3f} ns ({end_port})")
