@@ -166,9 +166,10 @@ def read_pad_ring(path):
     except OSError as error:
         raise PinoutError(f"cannot read {path}: {error.strerror}")
     ring = {}
-    for master, instance, side, place in re.findall(r"^\s*(sg13g2_IOPad\w+)\s+(u_pad_([nsew])(\d+)_\w+)\s*\(",
-                                                    text, re.M):
-        ring[instance] = {"master": master, "side": SIDE_CODES[side], "place": int(place)}
+    for master, instance, side, place, pins in re.findall(
+            r"^\s*(sg13g2_IOPad\w+)\s+(u_pad_([nsew])(\d+)_\w+)\s*\((.*)\);", text, re.M):
+        ring[instance] = {"master": master, "side": SIDE_CODES[side], "place": int(place),
+                          "always_driven": re.search(r"\.c2p_en\(1'b1\)", pins) is not None}
     if len(ring) != 80:
         raise PinoutError(f"{path}: {len(ring)} pad instances, not 80")
     return ring
@@ -280,6 +281,10 @@ def build(args):
                 pad["direction"] = ""
                 continue
             pin_direction, pad["direction"] = DIRECTIONS[pad["master"]]
+            # A bidirectional cell with its output always on is the chip's output, and its input reads the pin back
+            ring_pad = ring.get(pad["name"].rsplit(".", 1)[-1], {})
+            if pad["master"] == "sg13g2_IOPadInOut16mA" and ring_pad.get("always_driven"):
+                pin_direction, pad["direction"] = "OUTPUT", "output, read back"
             pin = layout["pins"].get(net)
             if pin is None or pin["net"] != net:
                 problems.append(f"net {net} of {pad['name']} is not a port of the chip")
@@ -416,6 +421,13 @@ def render(args, layout, pads, counts):
         "and each bidirectional pad has an input, an output and a control cell. The five TAP pins have no cells.",
         "",
     ]
+    read_back = [pad for pad in pads if pad["direction"] == "output, read back"]
+    if read_back:
+        names = ", ".join(f"``{pad['signal']}``" for pad in read_back)
+        lines[-1:-1] = [
+            f"The {names} pad is a bidirectional cell with its output always enabled, listed as an output",
+            "read back: its input returns the pin's own signal to the core, and its boundary cell is an output cell alone.",
+        ]
 
     # Per side
     lines += ["Sides", "-----", ""]
