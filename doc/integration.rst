@@ -54,11 +54,22 @@ straps                tie high or   Read continuously (see Straps).
 The eMMC CMD line
 -----------------
 
-During identification, up to the switch to high-speed timing, the host drives CMD open drain at 399 kHz, and a 1
-after a 0 rises through the board pull-up. We sample CMD at the core edge that raises ``emmc_clk``, a full 2.5 us
-period after the device launched the bit. The testbench's device model gives the released line 150 ns to read 1,
-which is what a pull-up of about 10 kohm on 15 pF gives. A slower rise than that is not covered. From the clock
-switch on, CMD is push-pull at 28.75 MHz and the pull-up only holds the idle level.
+During identification, up to the switch to high-speed timing, the host drives CMD open drain at 398 kHz, and a 1
+after a 0 rises through the board pull-up. We sample CMD on the rising edge of the clock returned from the
+``emmc_clk`` pin, a full 2.5 us period after the device launched the bit. The testbench's device model gives the
+released line 150 ns to read 1, which is what a pull-up of about 10 kohm on 15 pF gives. A slower rise than that is
+not covered. From the clock switch on, CMD is push-pull at 31.25 MHz and the pull-up only holds the idle level.
+
+The eMMC clock pad
+------------------
+
+The ``emmc_clk`` pad is a bidirectional cell (``sg13g2_IOPadInOut16mA``) with its output always enabled, at the same
+site as the output cell of earlier releases. Its input returns the clock as it stands on the pin, and the eMMC inputs
+are captured on that returned clock, so the capture follows the pad's delay at every corner. The chip always drives
+the pin, and the board must never drive it. The 7 ns input budget counts from the clock at the chip's pin, so the
+round trip of the clock and data traces to the device comes out of it, and the pin's load must stay inside the 8 pF
+of the timing. The BSDL keeps ``emmc_clk`` an output with one output cell, as the boundary register neither samples the
+pad's input nor turns its output off.
 
 Identification starts with CMD0, so a device that kept its power through a chip reset is returned to the idle state
 even where its RST_n function is left disabled in EXT_CSD. The chip never changes that setting.
@@ -117,7 +128,8 @@ sector buffer banks sit in the far northeast. The clock trunk is drawn wide to c
 its insertion budget.
 
 ``utmi_clk`` comes from the PHY at 30 MHz and ``jtag_tck`` from the tester at up to 10 MHz. The three clocks are
-asynchronous to each other. ``emmc_clk`` is an output, a quarter of ``core_clk`` in data transfer.
+asynchronous to each other. ``emmc_clk`` is an output, a quarter of ``core_clk`` in data transfer, which its pad
+also returns to the eMMC input captures (see The eMMC clock pad).
 
 Straps
 ======

@@ -28,7 +28,7 @@ pin                         dir    side    function
 ``strap_self_powered``      in     south   reported in the configuration descriptor
 ``strap_product_id[2:0]``   in     south   low bits of the USB product ID
 ``emmc_rst_n``              out    east    eMMC hardware reset
-``emmc_clk``                out    east    eMMC clock, 399 kHz in identification, 28.75 MHz in transfer
+``emmc_clk``                out    east    eMMC clock, 398 kHz in identification, 31.25 MHz in transfer
 ``emmc_cmd``                inout  east    eMMC command line (open drain in identification)
 ``emmc_dat[7:0]``           inout  east    eMMC data, 8-bit DDR
 ``utmi_data[15:0]``         inout  north   UTMI+ data. Scan inputs [7:0] and scan outputs [15:8] in test mode
@@ -658,10 +658,11 @@ only when the packet leaves, so a replay never reads a slot that was handed out 
 eMMC bus
 ========
 
-The eMMC host runs entirely on ``core_clk``. ``emmc_clk`` is a register output that toggles every 144 core cycles
-(399 kHz) during identification and every second core cycle (28.75 MHz, a quarter of ``core_clk``) afterwards. It runs
-without a pause from the release of the chip reset. Commands and responses use the rising edge, data in DDR both
-edges.
+The eMMC host runs on ``core_clk``. ``emmc_clk`` is a register output that toggles every 157 core cycles (398 kHz)
+during identification and every second core cycle (31.25 MHz, a quarter of ``core_clk``) afterwards. It runs without a
+pause from the release of the chip reset. Commands and responses use the rising edge, data in DDR both edges. The
+``emmc_clk`` pad is a bidirectional cell whose output is always enabled, and its input returns the clock to the
+registers that capture the eMMC inputs.
 
 Identification and bus setup
 ----------------------------
@@ -676,9 +677,9 @@ fails the switch's step as a bad response would when SWITCH_ERROR (bit 7) is set
 command queue applies to its own responses (E4380000h: bits 31, 30, 29, 26, 21, 20 and 19, among them ERROR and
 CC_ERROR). The read clears these bits in the device, so they are judged in this response or not at all. Other status
 bits (EXCEPTION_EVENT, for example) do not fail the step, and the card status of every other response in this table is
-not checked. Release 2.0 checked SWITCH_ERROR alone; release 2.1 adds the mask. The CMD13 after HS_TIMING still runs at 399 kHz with
+not checked. Release 2.0 checked SWITCH_ERROR alone; release 2.1 adds the mask. The CMD13 after HS_TIMING still runs at 398 kHz with
 CMD open drain, because a device that refused HS_TIMING keeps backward-compatible timing, which allows 26 MHz at most.
-The clock moves to 28.75 MHz only once that status is good.
+The clock moves to 31.25 MHz only once that status is good.
 
 .. list-table::
    :header-rows: 1
@@ -738,7 +739,7 @@ The clock moves to 28.75 MHz only once that status is good.
      - CMD13
      - 00010000h
      - R1
-     - status of step 9 (SWITCH_ERROR and the mask E4380000h fail it), at 399 kHz. Then the clock moves to 28.75 MHz at the next falling edge
+     - status of step 9 (SWITCH_ERROR and the mask E4380000h fail it), at 398 kHz. Then the clock moves to 31.25 MHz at the next falling edge
    * - 11
      - CMD6
      - 03B70200h
@@ -820,16 +821,28 @@ per edge, 16 clocks in all, and the block ends with an end bit high on all eight
 clock. In 8-bit SDR (EXT_CSD read, or a device without DDR) every byte uses a rising edge. Sector i of a device task
 moves to or from the buffer slot reserved for it.
 
-A read waits up to 2\ :sup:`21` clocks (73 ms at 28.75 MHz) for the start bit on DAT0. A write drives its start bit at
+A read waits up to 2\ :sup:`21` clocks (67 ms at 31.25 MHz) for the start bit on DAT0. A write drives its start bit at
 least 2 clocks after the end of the CMD47 response, then expects the CRC status token 010 on DAT0 within 64 clocks,
 then waits for busy on DAT0 to end, without a time limit.
 
-The host launches every output from a register loaded in the core cycle before the ``emmc_clk`` edge that samples it,
-so DAT and its enable change 8.7 ns ahead of each edge, and CMD and ``emmc_rst_n`` change 8.7 ns ahead of each falling
-edge. Inputs are captured exactly two core cycles (17.4 ns) after the core edge that launched the ``emmc_clk`` edge
-that the device answers, at both edges in DDR. During identification the CMD input is captured instead at the core
-edge that raises ``emmc_clk``, a full 2.5 us clock period after the device launched the bit, because the line rises
-through the board pull-up.
+The host launches every output on the falling ``core_clk`` edge half a core cycle after an ``emmc_clk`` edge, so DAT
+and its enable change 4 ns after each edge and 12 ns ahead of the next one, and CMD and ``emmc_rst_n`` change 4 ns after
+each falling edge, 12 ns ahead of the rising edge that samples them. The inputs are captured on the clock returned from
+the ``emmc_clk`` pin:
+
+=========================  ==============================  ==============================================
+bit                        captured at                     after its own edge at the pin
+=========================  ==============================  ==============================================
+DAT, DDR, rising edge      next falling edge               16 ns
+DAT, DDR, falling edge     next rising edge                16 ns
+DAT, SDR                   next rising edge                32 ns (one clock)
+CMD, DAT0 busy and token   next rising edge                one clock (32 ns, 2.5 us in identification)
+=========================  ==============================  ==============================================
+
+The core takes each captured bit two core cycles (16 ns) after the core edge that made the capturing ``emmc_clk``
+edge. A bit therefore reaches the host's logic one or two eMMC half-periods later than a capture on ``core_clk``
+would give, which moves no count on the bus. During identification a 1 after a 0 on CMD has the whole 2.5 us clock
+period to rise through the board pull-up.
 
 Errors and recovery
 -------------------

@@ -103,30 +103,94 @@ clock          source                       period                        used b
                                             scan shift
 ``utmi_clk``   PHY, west edge               33.333 ns, asynchronous       packet engine, UTMI side of the FIFOs
 ``jtag_tck``   south edge                   100 ns, asynchronous          TAP, boundary register, BIST registers
-``emmc_clk``   output pad, east edge        4 x ``core_clk`` (34.78 ns)   forwarded to the device only
+``emmc_clk``   pad, east edge               4 x ``core_clk`` (32.0 ns)    forwarded to the device, returned to the
+                                                                          eMMC input captures
 =============  ===========================  ============================  ==========================================
 
-``emmc_clk`` is a register output that toggles every second core cycle during data transfer and every 144th cycle during
-identification (399 kHz). It clocks nothing inside the chip. Every eMMC pin is timed against a generated clock on the
-``emmc_clk`` port.
+``emmc_clk`` is a register output that toggles every second core cycle during data transfer and every half of the
+identification divide during identification (157 core cycles, 398 kHz at 125 MHz). Its pad is a bidirectional cell with
+the output always enabled, and the pad's input brings the clock back as the returned clock, which clocks the eMMC
+input captures and nothing else. Every eMMC pin is timed against the clock at the ``emmc_clk`` pin.
 
 eMMC output and input timing
 ----------------------------
 
-Output registers load only in the core cycle before each ``emmc_clk`` edge, so data leaves one core cycle ahead of the
-edge that samples it. Setup at the device then has 8.695 - 7 - 0.26 = 1.435 ns for the difference between the data
-and clock pad paths, of which about 0.66 ns goes to driving the board load. The next change comes one core cycle after
-the edge, so a hold multicycle of one core cycle is true. A testbench assertion on the output load enable proves it.
+At 125 MHz ``emmc_clk`` runs at 31.25 MHz (32.0 ns), and the device's budget at the pins is 0 to 7 ns of input and
+output delay, on both edges for DAT and on the rising edge for CMD and ``emmc_rst_n``. The figures below are from run
+``emmc_3_0`` (``make THREADS=4 detail speed-survey`` at ``4bc21d2``), on the placed database with an ideal
+``core_clk`` and the forwarded clock's own path, from its divider register through the pad, as its latency: 4.67 to
+4.92 ns at the slow corner and 1.78 to 2.13 ns at the fast one.
 
-Input registers capture exactly two core cycles after the core edge that launched the ``emmc_clk`` edge, and load only
-in that cycle (setup multicycle 2, hold 1, proved the same way). At the slow corner the forwarded edge reaches its pin
-about 8.4 ns after the core edge, the device drives its data within 7 ns, and the data reaches the capture register
-about 16.4 ns after the core edge, against 17.39 ns for two core cycles.
+Outputs leave from falling-edge registers. Each unit loads its staging register (a rising-edge ``core_clk`` register)
+at the core edge that makes an ``emmc_clk`` edge, with the value for the next edge, and the launch registers in the
+eMMC host (``falling_launch_*``) copy the staging registers on the falling core edge 4 ns later, with nothing between
+them. A pin therefore changes 4 ns after one ``emmc_clk`` edge and 12 ns before the next. Setup at the device has
+12 - 7 - 0.26 = 4.74 ns for the difference between the data path (launch register, boundary multiplexer, pad) and the
+forwarded clock's path, and hold has the 4 ns of the launch less the same difference the other way. The testbench's
+eMMC monitor asks for at least one core cycle of lead, and the launch gives 12 ns. The launch registers have no reset,
+because a reset release half a core cycle ahead of their clock would be hard to meet. While the clock runs they take
+their staging registers' reset values at the next falling edge, within 4 ns of the chip reset. The constraints state the
+launch as a setup multicycle of two core cycles (a hold multicycle of one), which the assertion ``launch_after_edge``
+proves.
 
-During identification the CMD line is open drain. A 1 after a 0 rises through the board pull-up (about 10 kohm and
-15 pF, 150 ns), so two core cycles after the edge is far too early. In identification the CMD input register loads in
-the last core cycle before the next rising ``emmc_clk`` edge instead, more than 2 us later. The same assertion checks
-both cases.
+Inputs are captured on the returned clock, whose edge at a capture register follows the pin's edge by the pad's input,
+the clock multiplexer ``u_return_mux`` and the capture tree, and which therefore follows the forwarded clock at every
+corner. Each bit is taken at the first returned edge after its valid window opens:
+
+==========================  ==========================  =================================================
+bit                         capture register            edge
+==========================  ==========================  =================================================
+DAT, DDR, rising edge       ``falling_capture_dat``     next falling edge, 16 ns later
+DAT, DDR, falling edge      ``capture_dat``             next rising edge, 16 ns later
+DAT, SDR                    ``capture_dat``             next rising edge, 32 ns later
+CMD, DAT0 busy and token    ``capture_cmd``,            next rising edge, one clock later (2.5 us in
+                            ``capture_dat``             identification, which the open-drain CMD needs)
+==========================  ==========================  =================================================
+
+A DDR bit launched at a pin edge is valid at the capture register from 7 ns plus the data pad's delay after that edge
+until 16 ns plus the shortest data path, and the capturing edge comes 16 ns plus the returned clock's path after it.
+On the placed run, counted from the returned edge as it arrives at the registers, the window opens at 10.82 ns
+(``emmc_dat[0]``, slow corner) and closes at 16.18 ns (``emmc_dat[4]``, fast corner). The returned clock's own path
+is 1.10 ns to the rising-edge captures and 2.51 ns to the falling-edge ones at the slow corner (0.44 and 0.96 ns at the
+fast corner), with the pad's input, the multiplexer and the inverter of the falling-edge registers but no tree yet.
+Setup has more than 4.5 ns to spare, so the hold repair after the tree can delay the DAT and CMD inputs by the returned
+clock's path and more.
+
+The timer follows no clock out through a pad and back in at the same pin, so ``emmc_clk_return`` is created on the
+``emmc_clk`` pad's pin with the forwarded clock as its master. Its edges are the pin's edges, which the input delays
+count from. The same gap means that the timer does not know how late the returned edge comes against ``core_clk``,
+so the transfer into ``core_clk`` is bounded instead of being timed by the clocks' phase.
+
+The transfer takes a capture into ``core_clk`` (``dat_in_q``, ``cmd_in_q``) in the core cycle that ends two core cycles,
+16 ns, after the core edge that made the capturing ``emmc_clk`` edge, and only then. The assertions
+``transfer_two_after_edge`` and ``transfer_from_edge`` prove the cycle and the choice of capture register. Counted from
+that core edge, the latest capture changes at the slow corner after 4.92 ns of forwarded path, 2.51 ns of returned path
+and about 1 ns of capture tree, and its path to the core register must then meet setup within what the 16 ns leave,
+with 0.6 ns of skew and 0.26 ns of uncertainty: 16 - 9.3 = 6.7 ns, bounded at 6.0 ns in the constraints. The next
+change of the same capture comes 32 ns after its edge, 16 ns after the transfer, so hold at the fast corner has about
+16 ns plus the returned edge's lateness (2.1 to 3 ns), and the constraints leave it unchecked.
+
+Because the capture and the transfer take one or two eMMC half periods longer than the earlier capture on
+``core_clk``, a receiver that starts listening right after the host's own last bit first sees that bit again. The
+CMD receiver therefore never takes the first sample after a command as a start bit, and waits one sample longer for
+its time-out at the fast rate, and the CRC status of a write skips one sample in DDR and two in SDR.
+
+=============================================  ============================  ============  ============
+check                                          worst end                     slow (ns)     fast (ns)
+=============================================  ============================  ============  ============
+output setup                                   ``emmc_dat[7]``, ``[1]``      +3.381        +3.956
+output hold                                    ``emmc_cmd``                  +1.613        +2.852
+input setup                                    ``capture_dat[0]``            +4.551        +5.474
+input hold, returned clock ideal at the pin    ``falling_capture_dat[4]``    +0.611        +0.233
+input hold, returned path before tree, repair  ``falling_capture_dat[4]``    -1.981        -0.747
+transfer, against the 6.0 ns bound             ``cmd_in_q``                  +4.196        +5.253
+=============================================  ============================  ============  ============
+
+In scan mode and while the TAP drives the pads (EXTEST, CLAMP) the ``emmc_clk`` pin is driven by a scan register or
+the boundary register and returns no clock, so ``u_return_mux`` gives the capture registers ``core_clk``, as the PHY
+domain's test multiplexer does. Its select is test mode, EXTEST or CLAMP, all TAP registers, and each mode's
+constraints say which clock the capture registers see. The falling-edge registers, twelve launch and eight capture
+registers (``u_core.u_emmc.falling_*``), are stitched at the heads of the scan chains.
 
 Resets
 ======
