@@ -121,6 +121,109 @@ set tree_options [list -buf_list $tree_cells -sink_clustering_size 8 -max_skew $
 clock_tree_synthesis -clk_nets $branches {*}$tree_options
 clock_tree_synthesis -clk_nets [lmap net $roots {$net getName}] {*}$tree_options
 
+# SRAM reads against the tree. A 512x32 read takes up to 7.0 ns with the late derate, so its read data register
+# needs its clock no earlier than the macro's. The macro's clock pins move to the input of their leaf buffer, one
+# buffer delay early, which the paths into the macro have to spare. Where that net is at the kit's fanout limit of
+# 8, the macro's read data registers take their clock through a buffer of their own instead, one delay late, which
+# the paths out of them have to spare.
+proc net_fanout {net} {
+  set fanout 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      incr fanout
+    }
+  }
+  return $fanout
+}
+proc read_registers {macro} {
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$iterm getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_buf} $master]} {
+          lappend nets [[$inst findITerm X] getNet]
+        } elseif {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+          lappend registers $inst
+        }
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+set advanced 0
+set delayed 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  if {![llength $pins]} {
+    continue
+  }
+  set leaf [[lindex $pins 0] getNet]
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  if {[net_fanout $parent] + [llength $pins] <= 8} {
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $parent
+    }
+    incr advanced
+    continue
+  }
+
+  # Read data registers by clock net, eight at most to a buffer
+  set groups [dict create]
+  foreach register [read_registers $macro] {
+    dict lappend groups [[[$register findITerm CLK] getNet] getName] $register
+  }
+  dict for {net registers} $groups {
+    for {set first 0} {$first < [llength $registers]} {incr first 8} {
+      set chunk [lrange $registers $first [expr {$first + 7}]]
+      set x 0.0
+      set y 0.0
+      foreach register $chunk {
+        lassign [$register getLocation] rx ry
+        set x [expr {$x + [ord::dbu_to_microns $rx] / [llength $chunk]}]
+        set y [expr {$y + [ord::dbu_to_microns $ry] / [llength $chunk]}]
+      }
+      set name read_clock_$delayed
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
+      set to [odb::dbNet_create $block ${name}_net]
+      $to setSigType CLOCK
+      [$buffer findITerm A] connect [$block findNet $net]
+      [$buffer findITerm X] connect $to
+      foreach register $chunk {
+        set clock_pin [$register findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $to
+      }
+      $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $buffer setPlacementStatus PLACED
+      incr delayed
+    }
+  }
+}
+puts "SRAM clock pins one level early: $advanced macros; read data register clock buffers: $delayed"
+
 # Trunk and tree at the slow and fast corners, from the clock pads
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

@@ -51,4 +51,50 @@ foreach inst [$block getInsts] {
 # the centre, leaving the east strip and the eMMC pads' registers far apart; 0.5 spreads them over the plan's regions.
 global_placement -timing_driven -skip_initial_place -density 0.5
 
+# Each SRAM data output has one register. The placer draws a few of them towards the read multiplexers in the
+# spine, up to 250 um from the pin, and a 512x32 read leaves no time for that wire and its buffer. A register more
+# than 50 um from its pin goes just outside the macro's edge at the pin, and its output net carries the distance.
+set moved 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set outline [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set register [[lindex $loads 0] getInst]
+    if {[[$register getMaster] findMTerm CLK] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$register getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= [ord::microns_to_dbu 50.0]} {
+      continue
+    }
+    set x [expr {$pin_x - [[$register getMaster] getWidth] / 2}]
+    if {[$pin yMin] - [$outline yMin] < [$outline yMax] - [$pin yMax]} {
+      set y [expr {[$outline yMin] - [ord::microns_to_dbu 8.0]}]
+    } else {
+      set y [expr {[$outline yMax] + [ord::microns_to_dbu 4.0]}]
+    }
+    $register setLocation $x $y
+    incr moved
+  }
+}
+puts "SRAM read data registers moved to their pins: $moved"
+
 write_db $flow_dir/3_1_global.odb
