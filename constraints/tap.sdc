@@ -19,6 +19,9 @@ source constraints/board.sdc
 
 # Scan stays off under the boundary instructions
 set_case_analysis 0 [get_ports scan_en]
+# The scan input behind a falling-edge eMMC flop has half a core cycle. Scan enable is held at 0 here, so no flop
+# takes its scan input in this mode.
+set_false_path -from [get_cells {u_core.u_emmc.falling_*}] -to [get_pins */SCD]
 # The TAP leaves test mode off under EXTEST and CLAMP
 set_case_analysis 0 [get_pins -of_objects [get_nets u_core.u_tap.test_mode] -filter "direction == output"]
 # EXTEST holds the update stage of the boundary register on every output pad. CLAMP selects the same

@@ -101,8 +101,13 @@ foreach net $trunk_nets {
 }
 puts "core_clk trunk: [llength $trunk_buffers] buffers, nets [lmap net $trunk_nets {$net getName}]"
 
-# Roots of the trees: the core trunk's end, the PHY multiplexer's output and the TCK pad
-set roots [list $root_net [[$clock_mux findITerm X] getNet] [pad_net jtag_tck]]
+# Roots of the trees: the core trunk's end, the PHY multiplexer's output, the TCK pad and the eMMC capture
+# multiplexer's output
+set emmc_mux [$block findInst $emmc_clock_mux]
+if {$emmc_mux eq "NULL"} {
+  error "no eMMC capture clock multiplexer $emmc_clock_mux"
+}
+set roots [list $root_net [[$clock_mux findITerm X] getNet] [pad_net jtag_tck] [[$emmc_mux findITerm X] getNet]]
 
 # Trees behind the clock gates and the TCK inverter come first, so that the trees from the roots can balance
 # their delay; built in one call, each gated branch starts at a leaf of the root's tree and ends 0.4 ns late.

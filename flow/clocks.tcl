@@ -36,9 +36,15 @@ proc pad_net {port} {
   error "$port reaches no pad"
 }
 
-# A clock pin of a register, latch, gate or SRAM, or an input of the PHY clock multiplexer
+# eMMC capture clock multiplexer (core_clk in scan mode and under the TAP), whose output is a tree root of its own
+set emmc_clock_mux u_core.u_emmc.u_return_mux.u_cell
+
+# A clock pin of a register, latch, gate or SRAM, an input of a clock multiplexer, or the inverter of the falling-edge
+# eMMC launch registers
 proc is_clock_load {iterm} {
-  expr {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getInst] getName] eq $::utmi_clock_mux}
+  set inst [$iterm getInst]
+  expr {[[$iterm getMTerm] getSigType] eq "CLOCK" || [$inst getName] in [list $::utmi_clock_mux $::emmc_clock_mux]
+    || [string match sg13g2_inv_* [[$inst getMaster] getName]]}
 }
 
 # A clock net and every net behind its clock gates, buffers and inverters

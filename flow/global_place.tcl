@@ -53,8 +53,9 @@ global_placement -timing_driven -skip_initial_place -density 0.5
 
 # Each SRAM data output has one register. The placer draws a few of them towards the read multiplexers in the
 # spine, up to 250 um from the pin, and a 512x32 read leaves no time for that wire and its buffer. A register more
-# than 50 um from its pin goes just outside the macro's edge at the pin, and its output net carries the distance.
-set moved 0
+# than 50 um from its pin goes to the first row outside the macro's 20 um halo at the pin, and its output net carries
+# the distance.
+set pinned {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -87,14 +88,15 @@ foreach macro [$block getInsts] {
     }
     set x [expr {$pin_x - [[$register getMaster] getWidth] / 2}]
     if {[$pin yMin] - [$outline yMin] < [$outline yMax] - [$pin yMax]} {
-      set y [expr {[$outline yMin] - [ord::microns_to_dbu 8.0]}]
+      set y [expr {[$outline yMin] - [ord::microns_to_dbu 24.0]}]
     } else {
-      set y [expr {[$outline yMax] + [ord::microns_to_dbu 4.0]}]
+      set y [expr {[$outline yMax] + [ord::microns_to_dbu 20.0]}]
     }
     $register setLocation $x $y
-    incr moved
+    lappend pinned $register
   }
 }
-puts "SRAM read data registers moved to their pins: $moved"
+
+puts "SRAM read data registers moved to their pins: [llength $pinned]"
 
 write_db $flow_dir/3_1_global.odb

@@ -70,20 +70,69 @@ proc output_net {inst} {
   return [$q getNet]
 }
 
-set report [open $flow_dir/scan_chains.txt w]
-set lockups 0
+# Rising-edge flops by chain, then each falling-edge flop to the chain with the nearest rising-edge flop, at most
+# an even share a chain. In functional use the path from the last falling-edge flop to the chain's first
+# rising-edge flop has half a core cycle, so the chain's rising part is turned round to start at the flop nearest to
+# it; the turn costs one long wire with a whole cycle.
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set rising_by_chain {}
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set end [expr {($chain + 1) * $total / $scan_chains}]
+  lappend rising_by_chain [lrange $flops $start [expr {$end - 1}]]
+  set start $end
+}
+set share [expr {([llength $falling] + $scan_chains - 1) / $scan_chains}]
+set falling_by_chain [lrepeat $scan_chains {}]
+foreach entry $falling {
+  set inst [lindex $entry 3]
+  set best -1
+  set best_distance 0
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {[llength [lindex $falling_by_chain $chain]] >= $share} {
+      continue
+    }
+    foreach member [lindex $rising_by_chain $chain] {
+      set d [distance $inst [lindex $member 3]]
+      if {$best < 0 || $d < $best_distance} {
+        set best $chain
+        set best_distance $d
+      }
+    }
+  }
+  lset falling_by_chain $best [concat [lindex $falling_by_chain $best] [list $entry]]
+}
+
+set report [open $flow_dir/scan_chains.txt w]
+set lockups 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set from [lindex $heads $chain]
   set tree ""
   set previous ""
   set members {}
-  for {set index $chain} {$index < [llength $falling]} {incr index $scan_chains} {
-    lappend members [concat [lindex $falling $index] 1]
+  foreach entry [lindex $falling_by_chain $chain] {
+    lappend members [concat $entry 1]
   }
   set heads_falling [llength $members]
-  foreach entry [lrange $flops $start [expr {$end - 1}]] {
+  set rising [lindex $rising_by_chain $chain]
+  if {$heads_falling} {
+    set last [lindex $members end 3]
+    set turn 0
+    set turn_distance -1
+    for {set index 0} {$index < [llength $rising]} {incr index} {
+      set d [distance $last [lindex $rising $index 3]]
+      if {$turn_distance < 0 || $d < $turn_distance} {
+        set turn $index
+        set turn_distance $d
+      }
+    }
+    set rising [concat [lrange $rising $turn end] [lrange $rising 0 [expr {$turn - 1}]]]
+  }
+  foreach entry $rising {
     lappend members [concat $entry 0]
   }
   set previous_falling 0
@@ -124,7 +173,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$heads_falling} {
     puts "chain $chain starts with $heads_falling falling-edge flops"
   }
-  set start $end
 }
 close $report
 puts "scan chains: $scan_chains of [expr {$total + [llength $falling]}] flops ([llength $falling] falling-edge at the heads), $lockups lock-up latches"
