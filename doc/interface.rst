@@ -1057,6 +1057,9 @@ Where two requests can meet on one address or resource, the outcome is as follow
      - The eMMC host gives at most one completion per cycle.
    * - A device completion and the last data-in sector of another read in one cycle
      - Both entries are updated at the same edge, and the older command's status goes first.
+   * - The first device completion of a read and the last sector of the data-in pipe's owner handed in one cycle
+     - The read becomes eligible for READ READY at that edge, when the pipe loses its owner, so its status request is
+       still taken in cycle 3.
    * - Completions in consecutive cycles
      - The table holds the second status request until the builder takes it in the cycle of the first IU's last word,
        so the status SRAM sees one write per cycle and every IU is whole.
