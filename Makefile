@@ -365,9 +365,9 @@ bench-period:
 	status=0; \
 	while read -r name plusargs; do \
 	  $(call SIM_RTL,kourou_udc_tb,$(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $$plusargs +period_ns=$(PERIOD_NS)) \
-	    > $(BENCH_PERIOD_DIR)/$$name.log 2>&1 || true; \
-	  if grep -q '^BENCH PASS' $(BENCH_PERIOD_DIR)/$$name.log \
-	    && ! grep -q 'BENCH FAIL' $(BENCH_PERIOD_DIR)/$$name.log; then \
+	    > $(BENCH_PERIOD_DIR)/$$name.log 2>&1 && code=0 || code=$$?; \
+	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_PERIOD_DIR)/$$name.log \
+	    && ! grep -q 'BENCH FAIL\|^ERROR' $(BENCH_PERIOD_DIR)/$$name.log; then \
 	    echo "PASS $$name"; \
 	  else \
 	    echo "FAIL $$name"; grep -m 5 -i 'error\|fail' $(BENCH_PERIOD_DIR)/$$name.log; status=1; \
