@@ -94,7 +94,7 @@ range. The design asks for no order between VDD and IOVDD. Any order that the ki
 The order at power-up is:
 
 #. VDD and IOVDD ramp with ``core_rst_n`` held low by the board and ``jtag_trst_n`` held low by its pull-down.
-#. ``core_clk`` starts at 115 MHz and the PHY and the eMMC device are powered. The straps are settled.
+#. ``core_clk`` starts at 125 MHz and the PHY and the eMMC device are powered. The straps are settled.
 #. ``core_rst_n`` rises. Its release is synchronized into each domain, so ``core_clk`` must already run.
 
 From the release on, the chip runs its own sequence:
@@ -102,12 +102,12 @@ From the release on, the chip runs its own sequence:
 =======================================  ==================================================================
 event                                    time after ``core_rst_n`` rises
 =======================================  ==================================================================
-``utmi_reset`` falls                     1,024 core cycles (8.9 us)
+``utmi_reset`` falls                     1,024 core cycles (8.2 us)
 UTMI domain leaves reset                 once ``utmi_clk`` has run 16 edges, about 21 PHY clock edges
                                          after the core domain
 ``emmc_rst_n`` low, ``emmc_clk`` at      from the release for 8 clocks (20 us)
-399 kHz
-CMD0 to the eMMC device                  after 160 more clocks with ``emmc_rst_n`` high, about 420 us
+398 kHz
+CMD0 to the eMMC device                  after 160 more clocks with ``emmc_rst_n`` high, about 422 us
 CMD1 repeated until the device is        up to 4,096 times, after which identification fails and the eMMC
 ready (OCR bit 31)                       host stays in state 7 until the next chip reset
 =======================================  ==================================================================
@@ -122,7 +122,7 @@ keeps its pads under the boundary register through it.
 Clocks
 ======
 
-``core_clk`` (115 MHz, 25 MHz in scan shift) and ``core_rst_n`` enter on the first two pads of the south side, in the
+``core_clk`` (125 MHz, 25 MHz in scan shift) and ``core_rst_n`` enter on the first two pads of the south side, in the
 southwest corner. Their place is fixed by the board footprint of the previous part and is not to be moved, although the
 sector buffer banks sit in the far northeast. The clock trunk is drawn wide to carry the clock across the die within
 its insertion budget.
@@ -179,11 +179,13 @@ gets NAK until the flush is over, a few round trips between the two clock domain
 Revisions
 =========
 
-Every release shares the pinout, the pad ring and the outline. Release 1.1 was made as an ECO on release 1.0's routed
-chip and differs from it only in a few hundred cells of the eMMC host and the TAP. Release 2.0 is a new layout of
-release 1.1's function on the same floorplan, with spare-cell islands and metal-programmable revision bits added, and
-is the base for later fixes in the metal layers alone. Release 2.1 is the first such fix. Release 3.0, the 125 MHz
-speed grade, is a new layout of release 2.1's function. Software and testers tell the releases apart by the IDCODE's version field:
+Every release has the same pins in the same pad order, and releases 1.0 to 2.1 also share the pad ring and the
+outline. Release 1.1 was made as an ECO on release 1.0's routed chip and differs from it only in a few hundred cells
+of the eMMC host and the TAP. Release 2.0 is a new layout of release 1.1's function on the same floorplan, with
+spare-cell islands and metal-programmable revision bits added, and is the base for later fixes in the metal layers
+alone. Release 2.1 is the first such fix. Release 3.0, the 125 MHz
+speed grade, is a new layout of release 2.1's function. Software and testers tell the releases apart by the IDCODE's
+version field:
 
 ========  ===========  =====================================================  ==============================
 release   IDCODE       change                                                 BSDL
@@ -197,8 +199,9 @@ release   IDCODE       change                                                 BS
 2.1       34B55FFDh    the status read after each switch also fails the       ``doc/bsdl/kourou_udc_2_1.bsd``
                        step on the queue's error mask (ERROR, CC_ERROR and
                        five more bits); a fix in Metal1 to Metal4 alone
-3.0       44B55FFDh    release 2.1's function in the sources, as the base of  ``doc/bsdl/kourou_udc_3_0.bsd``
-                       the 125 MHz speed grade; not yet laid out
+3.0       44B55FFDh    release 2.1's function with the core at 125 MHz, a     ``doc/bsdl/kourou_udc_3_0.bsd``
+                       new eMMC timing and a later reset release (see
+                       Release 3.0 on a board); not yet signed off
 ========  ===========  =====================================================  ==============================
 
 Each revision has its own BSDL file, which differ only in the version bits of IDCODE_REGISTER. A file with the
@@ -211,8 +214,59 @@ the CMD13 after HS_TIMING at 399 kHz) and then behaves exactly as release 1.0. A
 release 1.1 in eMMC state 7, where release 1.0 went on in a mode that the device had not taken. Release 2.0 behaves
 as release 1.1 at every pin except in its IDCODE. Release 2.1 behaves as release 2.0 except with a device that
 reports an error bit of the mask E4380000h in the status after a switch, which release 2.0 took as good and release
-2.1 treats as a refused switch (state 7). Release 3.0 holds release 2.1's function in its sources and behaves as
-release 2.1 at every pin except in its IDCODE and its core clock rate.
+2.1 treats as a refused switch (state 7). Release 3.0 behaves as release 2.1 at every pin except where the next
+section says.
+
+Release 3.0 on a board
+----------------------
+
+Release 3.0 keeps release 2.1's pins, pad order, supplies and board parts, and its outline unless the routed layout
+at 125 MHz needs a larger core (a 2,660 um die at most). Its core clock is 125 MHz (8.000 ns) in the functional,
+memory BIST and TAP modes, and scan shift stays at up to 25 MHz. Every count that *kourou-udc
+interface* fixes in core cycles is unchanged, so the times behind it are 8% shorter. The changes that a board, its
+software or its tester can see are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - release 2.1 (115 MHz)
+     - release 3.0 (125 MHz)
+   * - ``emmc_clk`` in data transfer
+     - 28.75 MHz (34.78 ns)
+     - 31.25 MHz (32.0 ns)
+   * - eMMC outputs
+     - DAT changes one core cycle (8.7 ns) ahead of each ``emmc_clk`` edge, CMD and ``emmc_rst_n`` 8.7 ns ahead of
+       each falling edge
+     - DAT changes 4 ns after each ``emmc_clk`` edge, 12 ns ahead of the next, and CMD and ``emmc_rst_n`` 4 ns after
+       each falling edge, 12 ns ahead of the rising edge that samples them
+   * - eMMC inputs
+     - captured on ``core_clk`` two core cycles (17.4 ns) after the core edge that made the ``emmc_clk`` edge
+     - captured on the clock returned from the ``emmc_clk`` pad (see The eMMC clock pad), a DDR bit 16 ns after its
+       own edge at the pin
+   * - ``emmc_clk`` pad
+     - output cell
+     - bidirectional cell with its output always enabled, never to be driven by the board
+   * - eMMC budgets at the pins
+     - 0 to 7 ns of input and output delay against the clock at the ``emmc_clk`` pin
+     - the same
+   * - release of the chip and core resets
+     - every core unit after the second rising ``core_clk`` edge once ``core_rst_n`` has risen
+     - every core unit one core cycle later, after the third edge, all in the same cycle
+   * - identification clock
+     - divide 288, 399.3 kHz
+     - divide 314, 398.1 kHz
+   * - lost-ACK timeout (register 03h) after reset
+     - E09Ch (57,500 core cycles, 500 us)
+     - F424h (62,500 core cycles, 500 us)
+   * - IDCODE
+     - 34B55FFDh
+     - 44B55FFDh, with its own BSDL file
+
+Host software that writes the lost-ACK timeout must count it in core cycles of the part it drives, because the value
+that gives 500 us on release 2.1 gives 460 us on release 3.0. The rules that derive the rate-dependent values are in
+*kourou-udc interface*, section Core clock rate.
 
 Metal-only fixes
 ================
@@ -258,7 +312,8 @@ Revision bits
 The version field (IDCODE bits 31:28) comes from four pairs of tie cells beside the TAP, ``hi_N`` and ``lo_N`` in
 ``u_core.u_tap.u_revision`` for bit N. Each bit's net leaves from the cell of the release's value, and the other cell
 of the pair drives a net of its own that nothing reads. Release 2.0 takes bit 1 from ``hi_1`` and bits 0, 2 and 3
-from ``lo_0``, ``lo_2`` and ``lo_3``. Release 2.1 takes bit 0 from ``hi_0`` as well (version 3h).
+from ``lo_0``, ``lo_2`` and ``lo_3``. Release 2.1 takes bit 0 from ``hi_0`` as well (version 3h). Release 3.0, a
+new layout, takes bit 2 from ``hi_2`` and the other bits from their lo cells (version 4h).
 
 A fix that changes the version moves one connection per bit in the metal layers, from the lo cell to the hi cell of
 the pair or back. Release 2.1's version 3h moved bit 0 from ``lo_0`` to ``hi_0`` and reads 34B55FFDh. The version
@@ -289,7 +344,8 @@ test mode the eight chains take their inputs on ``utmi_data[7:0]`` and drive the
 
 The TAP, the boundary register, the memory BIST registers on TCK and the first stage of every synchronizer are not
 on the chains. The chains were stitched by location after placement, and their lengths come from the layout's chain
-report:
+report. The lengths below are those of release 2.1's layout at 115 MHz. Release 3.0 adds the falling-edge eMMC
+registers at the chain heads, and its sign-off run will replace the table:
 
 =====  ==================  ===================  =====
 chain  scan in             scan out             flops
@@ -309,16 +365,17 @@ Chain 1 contains a lock-up latch where it passes from one clock tree to another.
 
 Shift and capture are signed off in the shift mode at 40 ns, with 12 ns of input and output delay at every pad
 against ``core_clk``. A scan input may change at a rising edge of ``core_clk`` at the pin and must be settled 12 ns
-after it, and a scan output is valid from 12 ns before the next rising edge. Shift through every chain has been simulated on the
-routed netlist. Capture cycles and a pattern set have not been run, and no fault coverage has been measured.
+after it, and a scan output is valid from 12 ns before the next rising edge. Shift through every chain has been
+simulated on release 2.1's routed netlist, not yet on release 3.0's. Capture cycles and a pattern set have not been
+run, and no fault coverage has been measured.
 
 Memory BIST
 -----------
 
-The BIST runs March C- over all 11 SRAMs at the functional 115 MHz, in three groups one after another: banks 0 to 3,
+The BIST runs March C- over all 11 SRAMs at the functional 125 MHz, in three groups one after another: banks 0 to 3,
 banks 4 to 7, and the two context SRAMs with the status SRAM. The groups are selected in MBIST_CONTROL and the result
 is read from MBIST_STATUS, whose bits are listed in *kourou-udc interface*, section Memory BIST. A run goes as
-follows, with ``core_rst_n`` released, ``core_clk`` at 115 MHz and no USB traffic:
+follows, with ``core_rst_n`` released, ``core_clk`` at 125 MHz and no USB traffic:
 
 #. Load MBIST_CONTROL (01001) and shift Eh into it, which sets the three group bits and leaves the start bit
    (bit 0, shifted first) at 0.
@@ -331,13 +388,14 @@ March C- makes ten accesses at each address (w0, r0 w1, r1 w0, r0 w1, r1 w0, r0)
 addresses at one access a cycle. The 64-word context SRAMs take part only below address 64, inside the 512-address
 pass of their group. So the run time is
 
-* 10 x 512 = 5,120 core cycles a group, 44.5 us at 115 MHz, and
-* 3 x 5,120 = 15,360 core cycles for all three groups, 133.6 us,
+* 10 x 512 = 5,120 core cycles a group, 40.96 us at 125 MHz, and
+* 3 x 5,120 = 15,360 core cycles for all three groups, 122.88 us,
 
 with about a dozen core cycles more for the start synchronizer and the drain behind the last read, and two TCK cycles
-before ``done`` can be captured. The testbench's run on the routed netlist polls about every 10 us and read 0001h at
-its first poll after 144 us. The March writes every word, so the SRAM contents are lost. Give a chip reset before
-functional use.
+before ``done`` can be captured. The testbench's run polls about every 10 us. On the RTL at 8.000 ns it found the BIST
+done after 132 us (run record *Testbench at the core clock period of its run*). On release 2.1's routed netlist at
+115 MHz it read 0001h at its first poll after 144 us, a figure that release 3.0's sign-off run will replace. The March
+writes every word, so the SRAM contents are lost. Give a chip reset before functional use.
 
 Placeholders to replace before production
 =========================================
@@ -364,13 +422,14 @@ also changes its descriptor's length byte and the directory entry in ``usb_descr
 Hand-off views
 ==============
 
-``make views`` builds the views below into ``build/views`` after the sign-off run, from the routed, sealed and filled
-chip (``build/flow/7_eco``), and reads each one back with a tool. Release 2.1's views come from its metal-only fix,
-``build/eco/8_eco``, in a clone of ``c414d54``, and release 2.0's by ``make RELEASE=2.0 views`` there. It runs after
-``make signoff``, because the SPEF files and the Liberty models are taken from sign-off's own extraction of the layout,
-and it stops if that extraction is missing or older than the routed DEF. The corners are ``slow_1p08V_125C``,
-``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and a check keeps its log in ``checks`` only when it passes. The views of
-releases 1.0 and 1.1 are built the same way in a clone of their release commits (``runs/releases.rst``).
+``make views`` builds release 3.0's views below into ``build/views`` after the sign-off run, from the routed, sealed
+and filled chip (``build/flow/7_eco``), and reads each one back with a tool. It runs after ``make signoff``, because
+the SPEF files and the Liberty models are taken from sign-off's own extraction of the layout, and it stops if that
+extraction is missing or older than the routed DEF. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, and a check keeps its log in ``checks`` only when it passes. Release 2.1's views come from its
+metal-only fix, ``build/eco/8_eco``, in a clone of ``c414d54``, and release 2.0's by ``make RELEASE=2.0 views``
+there. The views of releases 1.0 and 1.1 are built the same way in a clone of their release commits (run record
+*Releases and their rebuilds*).
 
 ==============================  ===========================================================================
 view                            contents
@@ -387,13 +446,13 @@ view                            contents
                                 ``build/views``
 pinout                          *kourou-udc pinout*, generated from the routed DEF by ``make pinout`` and
                                 checked by ``make pinout-check``
-BSDL                            ``doc/bsdl/kourou_udc_2_1.bsd`` (one file a release, see Revisions), written
+BSDL                            ``doc/bsdl/kourou_udc_3_0.bsd`` (one file a release, see Revisions), written
                                 by hand and run against the routed netlist by ``make bsdl-check``
 IR and current density          sign-off's ``ir`` folder, and ``make current-density`` on its currents
 ==============================  ===========================================================================
 
-Each view comes from the layout and is read back as follows. The file names are those of release 2.0's ``7_eco``,
-and release 2.1's views come the same way from ``8_eco``.
+Each view comes from the layout and is read back as follows. The file names are those of ``7_eco``, and release
+2.1's views come the same way from ``8_eco``.
 
 ===================================  ===========================================  ==========================================
 view                                 source                                       read back by
@@ -444,20 +503,20 @@ The eleven SRAMs are the kit's RM_IHPSG13 macros, which come as a Liberty model,
 behavioural Verilog model. Sign-off sees them only through the Liberty model and the LEF abstract, so every figure
 below rests on those and is an estimate.
 
-* SRAM timing. The read access (6.4 to 6.6 ns at the slow corner) sets the capture path at every macro output, and
+* SRAM timing. The read access (6.4 to 6.7 ns at the slow corner) sets the capture path at every macro output, and
   the SRAM input hold (about 0.8 ns at the slow corner) sets the hold buffers at every macro input. The kit has no
   SRAM view at -40 C. Its fast SRAM corner is 1.32 V at -55 C, and that view stands in at the chip's fast corner
   (1.32 V, -40 C) for hold, for the fast Liberty model of the chip and for the fast SPEF check.
 * SRAM power. The Liberty model gives each access a scalar energy on the clock pin, selected by the enables, with no
   dependence on slew or load (29 pJ a read and 35 pJ a write for the 512x32 macro at the slow corner), and a
-  leakage of 1.3 uW. In the sustained workload these tables gave the eleven SRAMs 18 uW in all. Their share of the
-  workload's power, and so of the 1.25 times peak power on which the IR-drop and current-density limits are scaled,
-  is an estimate.
+  leakage of 1.3 uW. In the sustained workload at 115 MHz these tables gave the eleven SRAMs 18 uW in all (run
+  ``routed_eco``), a figure that release 3.0's sign-off run will replace. Their share of the workload's power, and so
+  of the 1.25 times peak power on which the IR-drop and current-density limits are scaled, is an estimate.
 * IR drop and current density near the banks. The current of each macro enters the grid at the Metal4 supply pins of
   its LEF abstract (VDD!, VDDARRAY!, VSS!), as the model gives it. The macro's own grid is not analysed. The current
-  density check's segments inside the SRAM outlines (33,311 of them, at most 2.9% of the limit) carry only that
-  current.
-* Memory BIST power. Four SRAMs at one access a cycle take 4 x 115 MHz x 35 pJ = 16 mW by the model's write energy,
-  near the plan's estimate of 18 mW at 40 pJ an access. Each SRAM's supply connection is sized for the plan's figure.
-  No IR analysis was run with the BIST's activity.
+  density check's segments inside the SRAM outlines carry only that current. On the 115 MHz layout there were 33,311
+  of them, at most 2.9% of the limit, and release 3.0's sign-off run will replace these figures.
+* Memory BIST power. Four SRAMs at one access a cycle take 4 x 125 MHz x 35 pJ = 17.5 mW by the model's write
+  energy, near the plan's estimate of 20 mW at 40 pJ an access. Each SRAM's supply connection is sized for the plan's
+  figure. No IR analysis was run with the BIST's activity.
 * Routing around the banks follows the LEF blockages, which take Metal1 to Metal4 over each macro.

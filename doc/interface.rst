@@ -15,7 +15,7 @@ Pins
 ==========================  =====  ======  ==========================================================================
 pin                         dir    side    function
 ==========================  =====  ======  ==========================================================================
-``core_clk``                in     south   core clock, 115 MHz (25 MHz in scan shift)
+``core_clk``                in     south   core clock, 125 MHz (25 MHz in scan shift)
 ``core_rst_n``              in     south   chip reset, active low, asynchronous assert
 ``jtag_tck``                in     south   test clock, up to 10 MHz
 ``jtag_tms``                in     south   test mode select
@@ -89,28 +89,25 @@ every input         board                transition up to 3.5 ns
 Core clock rate
 ===============
 
-The chip is built for one core clock period, which the RTL holds in ``udc_pkg::CORE_PERIOD_NS``: 8.695 ns (115 MHz)
-for releases up to 3.0, and 8.000 ns (125 MHz) for the speed grade. A timer that the interface fixes in time is counted
-in core cycles from that period by the rules below, where f is the core clock rate in whole megahertz, 1000 divided by
-the period in ns and rounded to the nearest integer. Rounding to the whole megahertz keeps the counts exact at the
-nominal rate (57,500 is 500 us at 115 MHz, where 500 us / 8.695 ns would give 57,504).
+The chip runs at one core clock period, 8.000 ns (125 MHz), which the RTL holds in ``udc_pkg::CORE_PERIOD_NS``. A
+value that the interface fixes in time or in frequency is counted in core cycles from that period by the rules below,
+where f is the core clock rate in whole megahertz (1000 divided by the period in ns, rounded to the nearest integer).
+The testbench derives its expected values from the period that it runs at by the same rules.
 
-======================================  ===============================================  ===================  ===================
-value                                   rule                                             8.695 ns (f = 115)   8.000 ns (f = 125)
-======================================  ===============================================  ===================  ===================
-identification clock divide N           the smallest even N with f / N at most 400 kHz   288 (399.3 kHz)      314 (398.1 kHz)
-lost-ACK timeout at reset (03h)         500 us, that is 500 f                            57,500 (E09Ch)       62,500 (F424h)
-transfer clock                          f / 4                                            28.75 MHz            31.25 MHz
-======================================  ===============================================  ===================  ===================
+======================================  ===============================================  ==========================
+value                                   rule                                             at 8.000 ns (f = 125)
+======================================  ===============================================  ==========================
+identification clock divide N           the smallest even N with f / N at most 400 kHz   314 (398.1 kHz)
+``emmc_clk`` half period in             N / 2 core cycles                                157 (1.256 us)
+identification
+lost-ACK timeout at reset (03h)         500 us, that is 500 f core cycles                62,500 (F424h)
+transfer clock                          f / 4                                            31.25 MHz (32.0 ns)
+======================================  ===============================================  ==========================
 
-Every other count in this document is fixed in core cycles and holds at either period (the 4-cycle Mass Storage
-Reset, the 16 cycles of ``utmi_suspend_n`` before a resume is taken, the 128 cycles between status polls, the
-1,024 cycles of ``utmi_reset``, the 5,120 cycles of a BIST group). The times given beside them are at 115 MHz. Counts of
+Every other count in this document is fixed in core cycles, whatever the period (the 4-cycle Mass Storage Reset, the
+16 cycles of ``utmi_suspend_n`` before a resume is taken, the 128 cycles between status polls, the 1,024 cycles of
+``utmi_reset``, the 5,120 cycles of a BIST group). The times given beside them are at 125 MHz. Counts of
 ``utmi_clk`` or ``emmc_clk`` cycles do not depend on the core period.
-
-On the eMMC bus, the 144 core cycles between ``emmc_clk`` edges in identification are N / 2 and its 399 kHz is f / N
-(157 cycles and 398.1 kHz at 8.000 ns), and 28.75 MHz is the transfer clock of the table. Every eMMC output changes
-at least one core cycle ahead of the ``emmc_clk`` edge that samples it, a count that holds at either period.
 
 USB device
 ==========
@@ -337,8 +334,8 @@ address  name                  access  reset     content
                                                  ``ddr_enable``, bits 15:3 read 0
 02h      queue cap             RW      0020h     bits 5:0 largest number of device tasks in the eMMC queue,
                                                  0 for no cap of its own
-03h      lost-ACK timeout      RW      E09Ch     core cycles, 500 us at reset (57,500 at 8.695 ns, see Core
-                                                 clock rate), 0 turns the timer off
+03h      lost-ACK timeout      RW      F424h     core cycles, 500 us at reset (62,500, see Core clock rate), 0
+                                                 turns the timer off
 04h      status                RO      note 1    bit 0 ``strap_write_protect``, bits 3:1 ``strap_product_id``,
                                                  bits 7:4 eMMC state, bits 15:8 read 0
 05h      queue depth           RO      0000h     bits 5:0 effective device queue depth, 0 until the eMMC bus
@@ -699,7 +696,7 @@ The clock moves to 31.25 MHz only once that status is good.
      - idle
      -
      -
-     - 160 clocks (400 us) with ``emmc_rst_n`` high
+     - 160 clocks (402 us) with ``emmc_rst_n`` high
    * - 3
      - CMD0
      - 00000000h
@@ -808,7 +805,7 @@ CMD12    stop a transfer               00010000h                                
 =======  ============================  ==========================================================  ========
 
 CMD13 is sent only while some queued task is not known ready and no known-ready task waits, and no sooner than 128
-core cycles (1.1 us) after the previous response. Ready tasks execute in round-robin order, starting after the task ID
+core cycles (1.0 us) after the previous response. Ready tasks execute in round-robin order, starting after the task ID
 that executed last. One data transfer runs at a time, and the CMD line keeps queuing and polling while it runs. A
 response must start within 64 clocks of the command's end bit, and every command is followed by at least 8 idle
 clocks. Busy of an R1b response is sampled on DAT0 from the second clock after the end bit.
@@ -889,11 +886,10 @@ MBIST_STATUS     01010   MBIST status                 13      memory BIST result
 BYPASS           11111   bypass                       1       every other opcode selects it too
 ===============  ======  ===========================  ======  =====================================================
 
-The IDCODE is version 3h, part number 4B55h, manufacturer field 7FEh and bit 0 set. The version bits of the shift
+The IDCODE is version 4h, part number 4B55h, manufacturer field 7FEh and bit 0 set. The version bits of the shift
 register reset to 0h and take the chip's revision bits at Capture-DR, which always comes before Shift-DR, so a scan
-never shifts out the 0h. Release 1.0 reads version 0h (04B55FFDh), release 1.1 version 1h (14B55FFDh) and release 2.0
-version 2h (24B55FFDh), as
-*kourou-udc integration notes* list in section Revisions. The manufacturer field is a placeholder that the owner's
+never shifts out the 0h. Earlier releases read versions 0h to 3h (04B55FFDh to 34B55FFDh), as *kourou-udc
+integration notes* list in section Revisions. The manufacturer field is a placeholder that the owner's
 JEP106 code replaces before release.
 
 Memory BIST
@@ -902,7 +898,7 @@ Memory BIST
 MBIST_CONTROL is written in Update-DR and read back in Capture-DR. Bit 0 is shifted out first. A rising edge of the
 start bit, seen on ``core_clk`` through synchronizers, starts March C- (w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0
 down, r0 up) on the selected groups, one after another in the order of the mask bits. A new run therefore needs the
-start bit written as 0 and then as 1. Each group takes 5,120 core cycles (about 45 us), and the two context SRAMs join
+start bit written as 0 and then as 1. Each group takes 5,120 core cycles (about 41 us), and the two context SRAMs join
 their group only below address 64. The March writes every word, so SRAM contents are lost.
 
 =====  ==========================================================
@@ -993,7 +989,7 @@ empty FIFOs.
    * - Chip
      - ``core_rst_n`` low.
      - Resets the core, UTMI and line-monitor logic, the configuration registers and the eMMC bus setup, not the TAP.
-       ``utmi_reset`` is high for 1,024 core cycles (8.9 us) after the release, and the UTMI domain is released about
+       ``utmi_reset`` is high for 1,024 core cycles (8.2 us) after the release, and the UTMI domain is released about
        21 PHY clock edges after the core.
      - The eMMC device sees ``emmc_rst_n`` low and ``emmc_clk`` stopped low, then the identification sequence from
        step 1. The host sees the PHY reset and then a full-speed device at address 0.

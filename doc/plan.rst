@@ -99,7 +99,7 @@ Clocks
 =============  ===========================  ============================  ==========================================
 clock          source                       period                        used by
 =============  ===========================  ============================  ==========================================
-``core_clk``   pad, southwest corner        8.695 ns (115 MHz), 40 ns in  every unit but the packet engine and TAP
+``core_clk``   pad, southwest corner        8.000 ns (125 MHz), 40 ns in  every unit but the packet engine and TAP
                                             scan shift
 ``utmi_clk``   PHY, west edge               33.333 ns, asynchronous       packet engine, UTMI side of the FIFOs
 ``jtag_tck``   south edge                   100 ns, asynchronous          TAP, boundary register, BIST registers
@@ -265,8 +265,8 @@ Modes
 =========  =========================  ============================================================================
 mode       constraints                clocks and case analysis
 =========  =========================  ============================================================================
-func       ``constraints/func.sdc``   core ``core_period`` (8.695 ns, 8.0 ns in the 125 MHz grade), UTMI 33.333 ns,
-                                      TCK 100 ns, eMMC generated; test mode, scan enable and BIST enable at 0
+func       ``constraints/func.sdc``   core ``core_period`` (8.000 ns), UTMI 33.333 ns, TCK 100 ns, eMMC generated;
+                                      test mode, scan enable and BIST enable at 0
 shift      ``constraints/shift.sdc``  core 40 ns clocks every scan flop, the UTMI domain through the test clock
                                       multiplexer; TCK 100 ns; UTMI 33.333 ns on its pad; test mode 1, resets from
                                       the pad
@@ -465,12 +465,13 @@ READ READY or WRITE READY IU, the 512-byte data packet and the 16-byte Sense IU,
 therefore holds at most 7,500 / 784 = 9.6 such tasks, that is 9.6 data packets and 38 bulk packets, whatever the
 device does.
 
-The eMMC bus gives a similar ceiling. At 28.75 MHz and 8-bit DDR a sector takes 256 clocks of data, 16 of CRC and 2 of
-start and end bits, 274 clocks or 9.53 us. Each device task adds its queue and execute commands, so a mix of reads and
+The eMMC bus gives a similar ceiling. At 31.25 MHz and 8-bit DDR a sector takes 256 clocks of data, 16 of CRC and 2 of
+start and end bits, 274 clocks or 8.77 us, so the data lines alone could carry 14.3 sectors a microframe. Each device
+task adds its queue and execute commands, and the execute command needs the data lines idle, so a mix of reads and
 writes stays near 10 sectors per microframe.
 
-The USB side needs one 32-bit word every 7.7 core cycles and the eMMC side one every 8. A sector occupies a bank port for
-128 cycles, so both ports are served at once with room to spare.
+At 125 MHz the USB side needs one 32-bit word every 8.3 core cycles (60 Mbyte/s) and the eMMC side one every 8. A
+sector occupies a bank port for 128 cycles, so both ports are served at once with room to spare.
 
 The specification's goal counts every bulk packet the device accepts or sends (13 per microframe). Thirteen 512-byte
 packets, the high-speed bulk maximum, is out of reach for the sustained workload on the USB bus itself, so the workload
@@ -558,10 +559,10 @@ register are not scanned. Eight chains are stitched by location after global pla
 balanced within 5%, and none ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind the
 ``clk_gate`` wrapper, with the test enable on scan enable.
 
-Memory BIST runs March C- on all eleven SRAMs through their BIST ports at 115 MHz, at most four SRAMs at a time (banks
+Memory BIST runs March C- on all eleven SRAMs through their BIST ports at 125 MHz, at most four SRAMs at a time (banks
 0 to 3, banks 4 to 7, then the two context SRAMs with the status SRAM). An access costs about 40 pJ, so four SRAMs at
-one access a cycle draw about 18 mW, far above their share in the workload. Each SRAM's supply connection is sized for
-one access every cycle.
+one access a cycle draw about 4 x 125 MHz x 40 pJ = 20 mW, far above their share in the workload. Each SRAM's supply
+connection is sized for one access every cycle.
 
 Spare cells and revision bits
 =============================
@@ -604,9 +605,10 @@ standard-cell rows and blockages by query and hands them to ``scripts/spare_isla
 at 10 um steps and chooses island places (two whole rows, every 60 sites) so that each sample lies within 300 um
 (Manhattan) of an island's outline, less the sampling steps. A plain greedy cover took 43 islands. Starts from a
 centred square lattice of 600 um pitch, completed greedily, pruned of islands that others make redundant, and then
-pairs of islands merged into one place where one place reaches both pairs' own samples, took 29. At 115 MHz the 300 um
-bound keeps a fix's new wire to about 0.1 ns. Islands beyond those of the cover go to the control region (transport
-parser and task table), two of every three, and then to the eMMC side, each farthest from the islands so far.
+pairs of islands merged into one place where one place reaches both pairs' own samples, took 29. The 300 um bound
+keeps a fix's new wire to about 0.1 ns, a little over 1% of the 8.000 ns period. Islands beyond those of the cover go
+to the control region (transport parser and task table), two of every three, and then to the eMMC side, each farthest
+from the islands so far.
 
 The count is set from release 2.0's placed cell area, so that the routed utilization stays at or under 52.0%. Release
 1.1's routed layout used 51.72% of the core, and every island adds 245 um2, 0.007% of it. With 30 islands, one beyond
@@ -641,7 +643,8 @@ The IDCODE version field (bits 31:28) comes from the ``revision_id`` wrapper in 
 the TAP. The bit's net leaves from the cell of the release's value, and the other cell of the pair drives a net that
 nothing reads, so a later revision changes a bit by moving one connection in metal. Synthesis keeps both cells and
 does not carry the constant into the IDCODE register. Release 2.0 takes bit 1 from ``hi_1`` and the other bits from
-their tie-low cells, so it reads version 2h (IDCODE 24B55FFDh).
+their tie-low cells, so it reads version 2h (IDCODE 24B55FFDh). Release 3.0 takes bit 2 from ``hi_2`` and reads
+version 4h (IDCODE 44B55FFDh).
 
 The version bits of the IDCODE shift register reset to a fixed 0h and take the revision nets only at Capture-DR. A
 reset value taken from the nets would make synthesis choose a set or a reset flop by the release's value (release 1.1
