@@ -34,6 +34,11 @@ set_case_analysis 1 [get_pins -of_objects [get_nets u_core.u_tap.extest] -filter
 
 source constraints/crossings.sdc
 
+# Under EXTEST and CLAMP the eMMC capture registers take core_clk through their multiplexer, the falling-edge ones half
+# a cycle ahead of the eMMC host's registers. They capture the boundary register's own drive, which the host never
+# uses: nothing held behind the pads is used until the TAP leaves EXTEST or CLAMP and the chip is reset.
+set_false_path -from [get_cells {u_core.u_emmc.falling_capture_*}] -to [get_clocks core_clk]
+
 # Every pad against TCK at the pins
 set tap_inputs [get_ports {core_rst_n jtag_trst_n strap_* emmc_cmd emmc_dat[*] utmi_data[*] utmi_txready
   utmi_rxactive utmi_rxvalid utmi_rxvalidh utmi_rxerror utmi_linestate[*]}]
