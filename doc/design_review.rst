@@ -328,8 +328,8 @@ Release 2.1, the metal-only fix
 Release 3.0, the 125 MHz speed grade
 ====================================
 
-Rows G3 and G4 stay open for the speed work, which changes the eMMC capture and plans the hold repair on the UTMI
-data pads again on the speed grade's layout.
+The speed grade's review came in two parts: the move to 8.000 ns before the testbench was locked (G1 to G5), and the
+changes that the placed survey called for (H1 to H6). Runs named here are listed in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -360,22 +360,27 @@ data pads again on the speed grade's layout.
    * - G3
      - A device bit is valid at the capture register only from about 16.4 to 18.1 ns after the launching core edge,
        and no core edge falls inside, so neither a falling-edge nor a two-cycle capture holds at both corners.
-     - serious, open
-     - The speed work captures the inputs on the clock returned from the ``emmc_clk`` pad. The survey measured the
-       window at 15.87 to 17.66 ns placed and 16.72 to 17.76 ns after the tree, with the two-cycle capture 1.09 ns
-       short of setup.
-     - ``speed_3_0`` and ``speed_3_0_tree`` (``runs/speed_survey_3_0.rst``, section eMMC ports)
+     - serious
+     - Inputs are captured on the clock returned from the ``emmc_clk`` pad, now a bidirectional cell with its output
+       always enabled, and taken into ``core_clk`` two core cycles after the capturing edge, which the assertions of
+       ``chk_emmc_capture`` hold. Outputs launch on the falling core edge after each ``emmc_clk`` edge. At global
+       route the inputs have +2.106 ns of setup and +0.849 ns (slow) and +0.392 ns (fast) of hold, the outputs
+       +0.256 and +1.083 ns of setup, and the transfer +4.234 ns against its 6.0 ns bound.
+     - ``grt_3_0d`` (``runs/freeze_3_0.rst``); every testbench run but ``resets`` (``bench_3_0c``); the capture
+       fault (``tests/faults/emmc_capture.patch``) fails every run
    * - G4
      - Bounds written as a port budget plus one functional core period shrink with the period: the shift sample of
        ``utmi_data[4]`` would miss a 20.000 ns bound behind its hold delay.
-     - serious, open
+     - serious
      - Every such bound is restated from what its path must meet, with the reason beside it, and only the
-       crossings whose own logic counts core cycles follow the core clock (``runs/bounds_3_0.rst``). The sample has
-       +62.2 ns after the tree at 8.000 ns behind 3.52 ns of hold delay. The hold repair on the UTMI data pads is
-       planned again with the speed grade's routed tree.
-     - the constraint check of every mode at both periods (``bounds_3_0a``, ``bounds_3_0b``, ``bounds_3_0c``);
-       ``speed_3_0`` and
-       ``speed_3_0_tree`` (section Shift sample)
+       crossings whose own logic counts core cycles follow the core clock (``runs/bounds_3_0.rst``). On the speed
+       grade's layout the hold repair puts the UTMI data pads' delay cells on the branches whose hold checks need
+       them: the scan chain head and the packet engine's capture register, which in scan mode takes ``core_clk``
+       with no input delay, and the boundary register's sample, which needs about 3.9 ns of its own for the TAP
+       mode's hold. No delay cell stands between the pad and every load, and the shift sample keeps its 82 ns
+       bound with more than 60 ns to spare.
+     - the constraint check of every mode (``bounds_3_0a``, ``bounds_3_0c``, CI); ``grt_3_0d`` (section Shift
+       sample of ``runs/freeze_3_0.rst``)
    * - G5
      - The plan took +0.153 ns as the worst slack at 8.695 ns, but the TAP mode had +0.092 ns.
      - minor
@@ -383,3 +388,62 @@ data pads again on the speed grade's layout.
        SRAM read (+0.134 ns placed, +0.032 ns after the tree on the core reset's release), and shift has more than
        9 ns.
      - ``speed_3_0`` and ``speed_3_0_tree`` (section Misses by cause)
+
+Release 3.0, the changes that the placed survey calls for
+==========================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - H1
+     - A register behind an SRAM output that loads only on a functional read never loads during memory BIST, so the
+       BIST would compare stale data and fail every SRAM.
+     - serious
+     - Each data output of every SRAM drives exactly one register in its wrapper, loaded every cycle, with no gate in
+       front of it. The macro holds its output between reads, so every port still reads its data one cycle after
+       the access. The synthesized netlist has one flop D pin on each of the 416 outputs, and the SRAM clock pins
+       take the tree one level early (or the read registers one buffer late), which took the 512x32 reads from
+       +0.067 to +0.280 ns at global route.
+     - ``mbist`` (all eleven SRAMs pass); ``grt_3_0a``, ``grt_3_0b``, ``grt_3_0d``
+   * - H2
+     - The ``emmc_clk`` pad had no input to return the clock from, and in scan shift and under the TAP the pin carries
+       no clock.
+     - serious
+     - The pad is ``sg13g2_IOPadInOut16mA`` at the same site, output always enabled, stated in the pinout, the BSDL
+       of release 3.0 and the integration notes. The capture registers take ``core_clk`` through the multiplexer
+       ``u_return_mux`` in scan mode and under EXTEST or CLAMP, and the shift and TAP constraints say so. The
+       multiplexer's output is a clock tree root of its own.
+     - the constraint check of every mode (CI); ``jtag`` and ``mbist``; ``grt_3_0d``
+   * - H3
+     - A freeze at +0.40 ns after the tree is weaker than the routing loss that the plan expects.
+     - serious
+     - The freeze is judged at global route. On ``grt_3_0d`` every register path in every mode meets but two are
+       short of +0.20 ns: a 512x32 read (+0.089 ns) and the task table's overlapped-tag check (+0.171 ns). Both
+       were left to the routed timing, where the slow corner's worst is +0.221 ns (``flow_3_0e``).
+     - ``runs/freeze_3_0.rst`` (``grt_3_0a`` to ``grt_3_0d``, ``flow_3_0e``)
+   * - H4
+     - The falling-edge output setup of 4.4 ns took release 2.1's pad-path difference.
+     - minor
+     - Derived again in the specification (section Clocks) from the placed paths: about 3.4 ns placed, and +0.256 ns at
+       global route once the clock tree's latency to the launch registers is counted.
+     - ``emmc_3_0`` (placed), ``grt_3_0d``
+   * - H5
+     - A falling-edge flop between two rising-edge flops of a chain takes its bit in the same shift cycle as the
+       next flop, which breaks the shift simulation's length count.
+     - minor
+     - The falling-edge eMMC flops (``falling_*``) stand at the chain heads, each on the chain with the nearest
+       rising-edge flop, and the chain turns round to start beside it. Their scan path has half a core cycle in
+       the functional modes, where scan enable is held at 0, and the constraints drop it there with that reason.
+     - the scan shift simulation of ``make signoff``
+   * - H6
+     - Comparing the read register a cycle later would move the last fail bit to one cycle before ``done``.
+     - minor
+     - The BIST compares the read register in the cycle in which it compared ``dout_sample``, so the drain and the
+       two-period bound on the MBIST status stay.
+     - ``mbist``; the netlist BIST run of ``make signoff``

@@ -59,3 +59,11 @@ bench_3_0a,bench_period.rst,bench,,,,,,,signoff --only design bench mutants cove
 period_8_0,bench_period.rst,bench,,,,,,,make bench-period PERIOD_NS=8.0 on the 8.695 ns RTL at 1e15a6f; all 12 runs fail on the identification clock period (2304.0 ns against 2512.0); enum also on the lost-ACK timeout's reset value (e09c against f424); the same runs pass at 8.695 ns
 ci_3_0b,,CI,,,,,,,.ci/run on a clean clone of 883c9fb with an empty HOME on a quiet machine; passed in 11 minutes 38 s; bench 17 of 17 (runs 216 s together); mutants 577 s with survivors 23 and 95; constraints complete in all four modes; placed core proven equal to its RTL with 390 unused spares left out; early sign-off 4 passed; floorplan and scan targets met with revision bits 4h
 bounds_3_0c,bounds_3_0.rst,placement,-5.010,,,,,,make SPEED=125 constraints at c531e8a on the speed_3_0 placement made with the restated bounds; constraints complete in all four modes; shift +14.712; tap +0.134
+period_8_0b,,bench,,,,,,,signoff --only lock design bench at 14775f8 (core clock 8.0 ns everywhere); 11 of 12 runs pass; resets fails on the frozen testbench's owed-discard check with a CMD44 that began before the Mass Storage Reset was requested
+grt_3_0a,freeze_3_0.rst,global route,-2.036,-15.027,,24 edges over adjusted capacity with free tracks,,1816247,make global-route speed-survey at 14775f8 at 8.0 ns; sources unchanged for speed; eMMC inputs -2.036 and outputs -0.366 miss; 512x32 reads +0.067 with 359 near
+grt_3_0b,freeze_3_0.rst,global route,-1.033,-6.676,,18 edges over adjusted capacity with free tracks,,1782925,SRAM read registers and reset stages and splits with the flow of 4a8d068; 512x32 reads +0.280; only the old eMMC ports miss; two tries that held every read register at its pin made the BIST fan-out -0.343 and the reset tree -1.43 and were dropped
+bench_3_0b,,bench,,,,,,,signoff --only design bench mutants coverage at e07ddf8 with the resets run left out of design.json in a scratch copy; 11 of 11 pass; coverage 95.3% of lines and 92.5% of branches; mutants 29 of 30 and 18 of 20 with survivors 23 95 99
+grt_3_0c,freeze_3_0.rst,global route,-3.802,-15.087,,52 edges over adjusted capacity with free tracks,,,first run with the eMMC change at 4a8d068; falling-edge launch inverter left on the core clock pad net (7.0 ns latency; 2.9 ns slew); half-cycle scan paths behind the falling-edge flops; eMMC outputs in shift -5.918
+grt_3_0d,freeze_3_0.rst,global route,-1.842,-12.637,,13 edges over adjusted capacity with free tracks,,1779082,199b183; func and mbist +0.089 (512x32 read) and +0.171 (overlapped-tag check); eMMC ports met at both corners; TAP -1.842 on falling-edge captures into the eMMC host under EXTEST
+bench_3_0c,,bench,,,,,,,signoff --only lock design bench mutants coverage at 7e3bd3b; 11 of 12 runs pass; resets open on the listed race; coverage and mutants open behind it; SIGNOFF PARTIAL
+flow_3_0e,freeze_3_0.rst,detailed route,0.221,0.000,0.056,0,0,1794042,make THREADS=8 gds at 2933b77; router's own extraction; global route -0.056 on one 512x32 read and +0.190 on the eMMC outputs; eMMC ports met at both corners; 51% utilization of the 1880 um core
