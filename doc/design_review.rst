@@ -374,12 +374,11 @@ changes that the placed survey called for (H1 to H6). Runs named here are listed
      - serious
      - Every such bound is restated from what its path must meet, with the reason beside it, and only the
        crossings whose own logic counts core cycles follow the core clock (``runs/bounds_3_0.rst``). On the speed
-       grade's layout the hold repair puts the UTMI data pads' delay cells on the branches whose hold checks need
-       them: the scan chain head and the packet engine's capture register, which in scan mode takes ``core_clk``
-       with no input delay, and the boundary register's sample, which needs about 3.9 ns of its own for the TAP
-       mode's hold. No delay cell stands between the pad and every load, and the shift sample keeps its 82 ns
-       bound with more than 60 ns to spare.
-     - the constraint check of every mode (``bounds_3_0a``, ``bounds_3_0c``, CI); ``grt_3_0d`` (section Shift
+       grade's layout the hold repair puts five delay cells behind the ``utmi_data[4]`` pad, ahead of its three
+       loads, and each load's hold check needs them: the scan chain head and the packet engine's capture register in
+       scan mode, where they take ``core_clk`` with no input delay, and the boundary register's sample in the TAP
+       mode. The shift sample keeps +62.4 ns against its 82 ns bound.
+     - the constraint check of every mode (``bounds_3_0a``, ``bounds_3_0c``, CI); ``flow_3_0e`` (section Shift
        sample of ``runs/freeze_3_0.rst``)
    * - G5
      - The plan took +0.153 ns as the worst slack at 8.695 ns, but the TAP mode had +0.092 ns.
