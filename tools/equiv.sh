@@ -34,10 +34,14 @@ python3 - "$netlist" "$root/rtl/pad_ring.sv" "$root/rtl/udc_core.sv" "$folder/in
 import re, sys
 netlist, pad_ring, core, out = sys.argv[1:]
 
+# A pad pin that the ring ties to a constant (the emmc_clk pad's output enable) belongs to no core port
 pad_pins = {}
+tied = set()
 for name, body in re.findall(r"sg13g2_IOPad\w+\s+(u_pad_\w+)\s*\((.*?)\);", open(pad_ring).read(), re.S):
     for pin, signal in re.findall(r"\.(\w+)\s*\(\s*([^)]*?)\s*\)", body):
-        if pin != "pad" and signal:
+        if pin != "pad" and signal and re.match(r"\d*'[bdh]", signal):
+            tied.add(("u_pads." + name, pin))
+        elif pin != "pad" and signal:
             pad_pins[("u_pads." + name, pin)] = signal
 if not pad_pins:
     sys.exit("no pad pins read from " + pad_ring)
@@ -74,7 +78,7 @@ for statement in statements:
     cell, instance, pins = match.group(1), match.group(2).strip().lstrip("\\"), match.group(3)
     if instance.startswith("u_pads."):
         for pin, net in re.findall(r"\.(\w+)\(\s*(\\\S+\s|[^)\s]+)\s*\)", pins):
-            if pin == "pad":
+            if pin == "pad" or (instance, pin) in tied:
                 continue
             signal = pad_pins.get((instance, pin))
             if signal is None:
