@@ -126,19 +126,19 @@ set tree_options [list -buf_list $tree_cells -sink_clustering_size 8 -max_skew $
 clock_tree_synthesis -clk_nets $branches {*}$tree_options
 clock_tree_synthesis -clk_nets [lmap net $roots {$net getName}] {*}$tree_options
 
-# SRAM reads against the tree. A 512x32 read takes up to 7.0 ns with the late derate, so its read data register
-# needs its clock no earlier than the macro's. The macro's clock pins move to the input of their leaf buffer, one
-# buffer delay early, which the paths into the macro have to spare. Where that net is at the kit's fanout limit of
-# 8, the macro's read data registers take their clock through a buffer of their own instead, one delay late, which
-# the paths out of them have to spare.
-proc net_fanout {net} {
-  set fanout 0
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal]} {
-      incr fanout
-    }
+# SRAM reads against the tree. A 512x32 read takes up to 7.0 ns with the late derate, so its read data registers
+# need their clock no earlier than the macro's. Where a group of them on one leaf net takes its clock less than
+# 0.25 ns after the macro, it gets a buffer of its own, one buffer delay late, which the paths out of the registers
+# have to spare. Buffering every group, or moving the macros' clock pins a level up as well, took the skew over all
+# sinks to 0.70 and 0.72 ns, beyond the 0.6 ns limit.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc clock_arrival {iterm} {
+  set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "no clock arrival at [[$iterm getInst] getName]"
   }
-  return $fanout
+  return $arrival
 }
 proc read_registers {macro} {
   set registers {}
@@ -165,35 +165,12 @@ proc read_registers {macro} {
   }
   return [lsort -unique $registers]
 }
-set advanced 0
 set delayed 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
   }
-  set pins {}
-  foreach iterm [$macro getITerms] {
-    if {[$iterm getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
-      lappend pins $iterm
-    }
-  }
-  if {![llength $pins]} {
-    continue
-  }
-  set leaf [[lindex $pins 0] getNet]
-  set driver [$leaf getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set parent [[[$driver getInst] findITerm A] getNet]
-  if {[net_fanout $parent] + [llength $pins] <= 8} {
-    foreach iterm $pins {
-      $iterm disconnect
-      $iterm connect $parent
-    }
-    incr advanced
-    continue
-  }
+  set macro_arrival [clock_arrival [$macro findITerm A_CLK]]
 
   # Read data registers by clock net, eight at most to a buffer
   set groups [dict create]
@@ -201,6 +178,13 @@ foreach macro [$block getInsts] {
     dict lappend groups [[[$register findITerm CLK] getNet] getName] $register
   }
   dict for {net registers} $groups {
+    set latest 0.0
+    foreach register $registers {
+      set latest [expr {max($latest, [clock_arrival [$register findITerm CLK]])}]
+    }
+    if {$latest - $macro_arrival >= 0.25} {
+      continue
+    }
     for {set first 0} {$first < [llength $registers]} {incr first 8} {
       set chunk [lrange $registers $first [expr {$first + 7}]]
       set x 0.0
@@ -227,7 +211,7 @@ foreach macro [$block getInsts] {
     }
   }
 }
-puts "SRAM clock pins one level early: $advanced macros; read data register clock buffers: $delayed"
+puts "read data register clock buffers: $delayed"
 
 # Trunk and tree at the slow and fast corners, from the clock pads
 set ::clock_tree_built 1
