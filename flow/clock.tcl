@@ -128,8 +128,8 @@ clock_tree_synthesis -clk_nets [lmap net $roots {$net getName}] {*}$tree_options
 
 # SRAM reads against the tree. A 512x32 read takes up to 7.0 ns with the late derate, so its read data registers
 # need their clock no earlier than the macro's. Where a group of them on one leaf net takes its clock less than
-# 0.25 ns after the macro, it gets a buffer of its own, one buffer delay late, which the paths out of the registers
-# have to spare. Buffering every group, or moving the macros' clock pins a level up as well, took the skew over all
+# 0.25 ns after the macro, and no more than 0.2 ns after the tree's earliest clock pin, it gets a buffer of its own,
+# about 0.3 ns late, which the paths out of the registers have to spare. Buffering every group, or moving the macros' clock pins a level up as well, took the skew over all
 # sinks to 0.70 and 0.72 ns, beyond the 0.6 ns limit.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -165,6 +165,21 @@ proc read_registers {macro} {
   }
   return [lsort -unique $registers]
 }
+# The earliest register or SRAM clock pin of the core tree, against which the skew limit counts
+set earliest ""
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm [expr {[[$inst getMaster] isBlock] ? "A_CLK" : "CLK"}]]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [string match *lgcp* [[$inst getMaster] getName]]
+      || ![string match *core_clk* [[$pin getNet] getName]]} {
+    continue
+  }
+  set arrival [clock_arrival $pin]
+  if {$earliest eq "" || $arrival < $earliest} {
+    set earliest $arrival
+  }
+}
+puts "earliest core clock pin at [format %.3f $earliest] ns"
+
 set delayed 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
@@ -182,7 +197,7 @@ foreach macro [$block getInsts] {
     foreach register $registers {
       set latest [expr {max($latest, [clock_arrival [$register findITerm CLK]])}]
     }
-    if {$latest - $macro_arrival >= 0.25} {
+    if {$latest - $macro_arrival >= 0.25 || $latest > $earliest + 0.2} {
       continue
     }
     for {set first 0} {$first < [llength $registers]} {incr first 8} {
