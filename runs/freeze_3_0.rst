@@ -60,13 +60,17 @@ What each run found
 
 ``grt_3_0a`` kept the eMMC ports as the survey found them, and the 512x32 reads had +0.067 ns with 359 ends near.
 With one register per SRAM output, the reads still had +0.102 ns: the SRAM's clock pin was up to 0.45 ns later than
-its read registers' on some banks, and a few registers sat 250 um from their pin behind a wire buffer. Three flow
-changes followed. Registers more than 50 um from their pin move to the first row outside the macro's halo, the SRAM
-clock pins move one tree level up where the parent net has room under the fanout limit of 8, and otherwise the read
-registers take their clock through a buffer of their own. Moving every register to the pin edge and holding it there
-(two tries) made the BIST data fan-out and the reset tree worse (-0.343 and -1.43 ns), because the pin channels
-filled up, and a move into the macro's 20 um halo was undone by legalization 155 um away. A search for a free net
-of the same depth elsewhere gave wires of 500 to 800 um and was dropped. ``grt_3_0b`` is the form that was kept.
+its read registers' on some banks, and a few registers sat 250 um from their pin behind a wire buffer. Registers
+more than 50 um from their pin now move to the first row outside the macro's halo, which ``grt_3_0b`` shows. Moving
+every register to the pin edge and holding it there (two tries) made the BIST data fan-out and the reset tree worse
+(-0.343 and -1.43 ns), because the pin channels filled up, and a move into the macro's 20 um halo was undone by
+legalization 155 um away. ``grt_3_0b`` also moved the SRAM clock pins one tree level up where the parent net had room
+under the fanout limit of 8, and gave the other macros' read registers a clock buffer of their own. Both moves took
+the skew over all core clock sinks to 0.72 ns on the routed layout, and buffers alone to 0.70 ns, against the 0.6 ns
+limit, so the project's clock check stopped the first whole run. The final flow keeps the macro clock pins on their
+leaves and buffers a group of read registers only where its clock comes less than 0.25 ns after the macro's and
+within 0.2 ns of the tree's earliest sink. On this layout no group qualifies, because the SRAM clock pins are the
+tree's earliest sinks by themselves (run ``flow_3_0f``).
 
 ``grt_3_0c`` was the first run with the eMMC change and missed by up to -3.80 ns for two reasons. The inverter that
 clocks the falling-edge launch registers had stayed on the core clock pad's net, outside the tree, with 7.0 ns of
@@ -80,6 +84,13 @@ enable at 0. In scan shift the eMMC outputs launched half a 40 ns cycle late and
 ``grt_3_0d`` met every mode but TAP, where the falling-edge captures fed the eMMC host's registers half a cycle later
 (-1.842 ns). Under EXTEST and CLAMP those captures carry the boundary register's own drive, which nothing uses before
 the chip is reset, so the TAP constraints drop those transfers.
+
+``flow_3_0f`` (``d532a86``) is the flow of the whole run, with the final clock step. At global route its worst
+register path is again the read of bank 3's pin 15 (-0.186 ns), the next read has +0.121 ns, the eMMC outputs miss by
+0.142 ns on two ends (+0.964 at the fast corner's setup), and every other group has more than +0.45 ns. The eMMC
+inputs have +0.590 and +0.278 ns of hold and the transfer +4.081 ns. The router's own extraction of the routed chip
+gives +0.005 ns of setup and +0.057 ns of hold before the timing ECO, and the clock check gives 2.246 ns of insertion
+and 0.505 ns of skew.
 
 Freeze
 ------

@@ -67,3 +67,5 @@ grt_3_0c,freeze_3_0.rst,global route,-3.802,-15.087,,52 edges over adjusted capa
 grt_3_0d,freeze_3_0.rst,global route,-1.842,-12.637,,13 edges over adjusted capacity with free tracks,,1779082,199b183; func and mbist +0.089 (512x32 read) and +0.171 (overlapped-tag check); eMMC ports met at both corners; TAP -1.842 on falling-edge captures into the eMMC host under EXTEST
 bench_3_0c,,bench,,,,,,,signoff --only lock design bench mutants coverage at 7e3bd3b; 11 of 12 runs pass; resets open on the listed race; coverage and mutants open behind it; SIGNOFF PARTIAL
 flow_3_0e,freeze_3_0.rst,detailed route,0.221,0.000,0.056,0,0,1794042,make THREADS=8 gds at 2933b77; router's own extraction; global route -0.056 on one 512x32 read and +0.190 on the eMMC outputs; eMMC ports met at both corners; 51% utilization of the 1880 um core
+ci_3_0c,,CI,,,,,,,.ci/run on a clean clone of fcf8a5c with an empty HOME; passed in 4 minutes 24 s; bench 16 of 17 with resets open; coverage and mutants open behind it; constraints complete in all four modes; placed core proven equal to its RTL; early sign-off lock exceptions constrained sdc passed; floorplan and scan targets met
+flow_3_0f,freeze_3_0.rst,detailed route,0.005,0.000,0.057,14 edges over adjusted capacity with free tracks,0,1786278,flow of d532a86 from the clock step; global route -0.186 on bank 3's read pin 15 and -0.142 on two eMMC outputs; routed by the router's extraction +0.005 and hold +0.057; clock insertion 2.246 ns and skew 0.505 ns; the two skew tries before it gave 0.72 and 0.70 ns and stopped make signoff at the clock check
