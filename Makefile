@@ -147,7 +147,7 @@ X_CHECK_ARGS ?=
 # Scan shift through every chain of the routed netlist at 40 ns, test mode loaded through the TAP
 scan-check: $(GATE_NETLIST) $(SCAN_CHAINS) tests/scan_shift_tb.sv tb/jtag_driver.sv scripts/scan_lengths.py
 	mkdir -p $(OWN_DIR)
-	lengths=$$(python3 scripts/scan_lengths.py $(SCAN_CHAINS)); \
+	lengths=$$(python3 scripts/scan_lengths.py $(SCAN_CHAINS) --netlist $(GATE_NETLIST)); \
 	$(call SIM_GATES,scan_shift_tb,$(CELL_MODELS) $(GATE_NETLIST) tb/jtag_driver.sv tests/scan_shift_tb.sv $$lengths) \
 	  2>&1 | tee $(OWN_DIR)/scan_check.log
 	grep -q '^SCAN PASS' $(OWN_DIR)/scan_check.log
