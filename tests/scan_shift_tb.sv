@@ -122,16 +122,18 @@ module scan_shift_tb;
       end
     end
 
-    // Shift: inputs change at the falling edge, outputs are read a half period after each rising edge
+    // Shift: inputs change a quarter period after the rising edge, as a tester drives them, so that a falling-edge
+    // flop at a chain head takes them half a period later; outputs are read a half period after each rising edge
     for (int index = 0; index < longest + LEAD + WALK; index++) begin
-      for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = stream(chain, index);
       #(SHIFT_PERIOD / 2.0);
       core_clk = 1'b1;
-      #(SHIFT_PERIOD / 2.0);
+      #(SHIFT_PERIOD / 4.0);
+      for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = stream(chain, index);
+      #(SHIFT_PERIOD / 4.0);
       core_clk = 1'b0;
       for (int chain = 0; chain < CHAINS; chain++) begin
         int first;
-        first = index - lengths[chain] + 1;
+        first = index - lengths[chain];
         if (first >= 0 && utmi_data[8 + chain] !== stream(chain, first)) begin
           errors++;
           if (errors <= 20) $error("chain %0d: bit %0d of the stream leaves as %b after %0d clocks, sent %b",
@@ -141,7 +143,7 @@ module scan_shift_tb;
     end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %0d: %0d flops, %0d bits checked", chain, lengths[chain], longest + LEAD + WALK - lengths[chain] + 1);
+      $display("chain %0d: %0d shift cycles, %0d bits checked", chain, lengths[chain], longest + LEAD + WALK - lengths[chain]);
     end
     if (errors == 0) $display("SCAN PASS");
     else $display("SCAN FAIL: %0d errors", errors);
