@@ -437,8 +437,12 @@ Release 3.0, the changes that the placed survey calls for
        next flop, which breaks the shift simulation's length count.
      - minor
      - The falling-edge eMMC flops (``falling_*``) stand at the chain heads, each on the chain with the nearest
-       rising-edge flop, and the chain turns round to start beside it. Their scan path has half a core cycle in
-       the functional modes, where scan enable is held at 0, and the constraints drop it there with that reason.
+       rising-edge flop, and the chain turns round to start beside it. The review's premise that a head keeps its
+       bit does not hold either: a group of falling-edge flops at a head shifts one clock fewer than its flops,
+       because the tester changes the scan input after the rising edge. The chain lengths of the scan check
+       follow that, and the shift simulation drives the inputs a quarter clock after the rising edge (at the
+       falling edge they raced the head flops and lost a bit). Their scan path has half a core cycle in the
+       functional modes, where scan enable is held at 0, and the constraints drop it there with that reason.
      - the scan shift simulation of ``make signoff``
    * - H6
      - Comparing the read register a cycle later would move the last fail bit to one cycle before ``done``.

@@ -344,29 +344,30 @@ test mode the eight chains take their inputs on ``utmi_data[7:0]`` and drive the
 
 The TAP, the boundary register, the memory BIST registers on TCK and the first stage of every synchronizer are not
 on the chains. The chains were stitched by location after placement, and their lengths come from the layout's chain
-report. The lengths below are those of release 2.1's layout at 115 MHz. Release 3.0 adds the falling-edge eMMC
-registers at the chain heads, and its sign-off run will replace the table:
+report (run ``closure_3_0``). Twenty falling-edge eMMC registers stand at the heads of seven chains, and such a group
+shifts one clock fewer than its flops, because its first flop takes the scan input half a clock after it changes, in
+the same clock as a rising-edge head would:
 
-=====  ==================  ===================  =====
-chain  scan in             scan out             flops
-=====  ==================  ===================  =====
-0      ``utmi_data[0]``    ``utmi_data[8]``     1,136
-1      ``utmi_data[1]``    ``utmi_data[9]``     1,137
-2      ``utmi_data[2]``    ``utmi_data[10]``    1,137
-3      ``utmi_data[3]``    ``utmi_data[11]``    1,137
-4      ``utmi_data[4]``    ``utmi_data[12]``    1,137
-5      ``utmi_data[5]``    ``utmi_data[13]``    1,137
-6      ``utmi_data[6]``    ``utmi_data[14]``    1,137
-7      ``utmi_data[7]``    ``utmi_data[15]``    1,137
-=====  ==================  ===================  =====
+=====  ==================  ===================  =====  =============================
+chain  scan in             scan out             flops  shift clocks (falling heads)
+=====  ==================  ===================  =====  =============================
+0      ``utmi_data[0]``    ``utmi_data[8]``     1,097  1,096 (3)
+1      ``utmi_data[1]``    ``utmi_data[9]``     1,094  1,094
+2      ``utmi_data[2]``    ``utmi_data[10]``    1,096  1,095 (2)
+3      ``utmi_data[3]``    ``utmi_data[11]``    1,098  1,097 (3)
+4      ``utmi_data[4]``    ``utmi_data[12]``    1,097  1,096 (3)
+5      ``utmi_data[5]``    ``utmi_data[13]``    1,097  1,096 (3)
+6      ``utmi_data[6]``    ``utmi_data[14]``    1,097  1,096 (3)
+7      ``utmi_data[7]``    ``utmi_data[15]``    1,098  1,097 (3)
+=====  ==================  ===================  =====  =============================
 
-That is 9,095 flops, and a full load takes 1,137 clocks, 45.5 us at 25 MHz, while the previous pattern is unloaded.
-Chain 1 contains a lock-up latch where it passes from one clock tree to another. The latch adds no clock to the chain.
+That is 8,774 flops, and a full load takes 1,097 clocks, 43.9 us at 25 MHz, while the previous pattern is unloaded.
+Three lock-up latches stand where a chain passes from one clock tree to another, and add no clock to it.
 
 Shift and capture are signed off in the shift mode at 40 ns, with 12 ns of input and output delay at every pad
 against ``core_clk``. A scan input may change at a rising edge of ``core_clk`` at the pin and must be settled 12 ns
 after it, and a scan output is valid from 12 ns before the next rising edge. Shift through every chain has been
-simulated on release 2.1's routed netlist, not yet on release 3.0's. Capture cycles and a pattern set have not been
+simulated on release 3.0's routed netlist, with the scan inputs changed a quarter clock after the rising edge. Capture cycles and a pattern set have not been
 run, and no fault coverage has been measured.
 
 Memory BIST

@@ -189,8 +189,13 @@ transfer, against the 6.0 ns bound             ``cmd_in_q``                  +4.
 In scan mode and while the TAP drives the pads (EXTEST, CLAMP) the ``emmc_clk`` pin is driven by a scan register or
 the boundary register and returns no clock, so ``u_return_mux`` gives the capture registers ``core_clk``, as the PHY
 domain's test multiplexer does. Its select is test mode, EXTEST or CLAMP, all TAP registers, and each mode's
-constraints say which clock the capture registers see. The falling-edge registers, twelve launch and eight capture
-registers (``u_core.u_emmc.falling_*``), are stitched at the heads of the scan chains.
+constraints say which clock the capture registers see. In the same modes the pads take the staging registers, since
+a launch half a 40 ns shift clock late would leave the tester's 12 ns output budget no room. The falling-edge
+registers, twelve launch and eight capture registers (``u_core.u_emmc.falling_*``), are stitched at the heads of the
+scan chains, each on the chain with the nearest rising-edge flop. A group of falling-edge flops at a head shifts one
+clock fewer than its flops, because the tester changes the scan input after the rising edge and the first of them
+takes it half a clock later, in the same clock as a rising-edge head would. Their scan paths have half a core cycle
+in the functional, BIST and TAP modes, where scan enable is held at 0, and those modes' constraints drop them.
 
 Resets
 ======
