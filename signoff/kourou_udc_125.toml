@@ -162,6 +162,28 @@ scheme = "synchroniser"
 from = ["u_core.u_bist.control", "u_core.u_bist.u_march.done", "u_core.u_bist.u_march.running", "u_core.u_bist.u_march.fail"]
 reason = "MBIST_CONTROL bits held by the update stage while the sequencer runs, and status levels that the TAP reads after done; each bit through a two-stage synchronizer, the start taken one cycle after the mask has settled"
 
+# eMMC input captures into the core clock
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_emmc.capture_dat", "u_core.u_emmc.falling_capture_dat", "u_core.u_emmc.capture_cmd"]
+to = ["u_core.u_emmc.u_dat.dat_in_q", "u_core.u_emmc.u_cmd.cmd_in_q"]
+reason = "the returned clock is emmc_clk brought back through its pad, so it follows the core clock at a fixed phase; each capture holds its bit for 32 ns, and the core registers take it only two core cycles after the core edge that made its emmc_clk edge, which the assertion transfer_two_after_edge holds and a set_max_delay of 6.0 ns times"
+# The host's own drive seen by the captures
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_emmc.falling_launch_dat_out", "u_core.u_emmc.falling_launch_dat_oe", "u_core.u_emmc.falling_launch_cmd_out", "u_core.u_emmc.falling_launch_cmd_oe"]
+to = ["u_core.u_emmc.capture_dat", "u_core.u_emmc.falling_capture_dat", "u_core.u_emmc.capture_cmd"]
+reason = "while the host drives CMD or DAT the pads return its own bits to the captures, and the receivers skip every bit taken while the host drives, so nothing captured then is used"
+
+# eMMC registers clocked apart from the core tree for the pins' timing
+[[timing.offset]]
+name = ["u_core.u_emmc.falling_launch_*"]
+reason = "the eMMC outputs launch on the falling core edge half a core cycle after each emmc_clk edge, so their registers' clock comes half a period after the core registers' and their pins are timed against emmc_clk at the pin"
+
+[[timing.offset]]
+name = ["u_core.u_emmc.capture_*", "u_core.u_emmc.falling_capture_*"]
+reason = "the eMMC captures take the returned clock, or core_clk in scan mode and under the TAP, through the capture clock multiplexer and its own tree, and the falling-edge ones through an inverter after it, so their clock comes later than the core registers'; the scan inputs' 12 ns budget is met with it"
+
 # Registers whose next state synthesis rewrote
 [[retimed]]
 registers = ["u_core.u_msc.u_tx.byte_total*", "u_core.u_msc.u_tx.word_total*", "u_core.u_stat.meta_check*"]
