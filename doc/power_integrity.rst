@@ -13,6 +13,17 @@ The specification allows a static drop of at most 2% per rail, and at most 60% o
 density on every core grid segment and via, both at 1.25 times peak power. Its sections on static IR drop and current
 density derive the limits at the workload's own power.
 
+Release 3.0 at 125 MHz
+----------------------
+
+The whole run ``closure_3_0`` measured the speed grade's workload at 125 MHz at the slow corner: 43.6 mW in all, of
+which 21.4 mW are the pads and 6.6 mW the clock trees. The static drop at that power is 1.87 mV (0.173%) on VDD and
+1.37 mV (0.127%) on VSS, 0.216% and 0.159% at 1.25 times the power, against 2%. The worst core grid segment carries
+32.4% of its limit at 1.25 times the power, a Metal1 rail, and the segments inside the SRAM outlines, which rest on the
+SRAM Liberty power and LEF pins and are estimates, 3.1% at most. Each 512x32 draws 0.0785 mW and each 64x64 0.0057 mW
+in the workload, counted from its reads and writes. The sections below give release 2.1's figures at 115 MHz from run
+``power_window``, which were not redone unit by unit for release 3.0.
+
 Peak power
 ----------
 

@@ -69,3 +69,6 @@ bench_3_0c,,bench,,,,,,,signoff --only lock design bench mutants coverage at 7e3
 flow_3_0e,freeze_3_0.rst,detailed route,0.221,0.000,0.056,0,0,1794042,make THREADS=8 gds at 2933b77; router's own extraction; global route -0.056 on one 512x32 read and +0.190 on the eMMC outputs; eMMC ports met at both corners; 51% utilization of the 1880 um core
 ci_3_0c,,CI,,,,,,,.ci/run on a clean clone of fcf8a5c with an empty HOME; passed in 4 minutes 24 s; bench 16 of 17 with resets open; coverage and mutants open behind it; constraints complete in all four modes; placed core proven equal to its RTL; early sign-off lock exceptions constrained sdc passed; floorplan and scan targets met
 flow_3_0f,freeze_3_0.rst,detailed route,0.005,0.000,0.057,14 edges over adjusted capacity with free tracks,0,1786278,flow of d532a86 from the clock step; global route -0.186 on bank 3's read pin 15 and -0.142 on two eMMC outputs; routed by the router's extraction +0.005 and hold +0.057; clock insertion 2.246 ns and skew 0.505 ns; the two skew tries before it gave 0.72 and 0.70 ns and stopped make signoff at the clock check
+closure_3_0,closure_3_0.rst,sign-off,0.158,0.000,0.068,,0,972308,make signoff SIGNOFF_ARGS=--record -j 12 in a clean clone of d532a86 with the scan check corrected at 4ba21dd on the same build; SIGNOFF FAIL kourou_udc_125 24 passed; crossings and clocks failed on configuration entries; bench coverage mutants gatesim open on the resets race; DRC 0; LVS 26 of 26; power 43.6 mW; IR at 1.25x 0.216% VDD and 0.159% VSS; current density 32.4%; utilization 50.81%; 30 islands; every own check passes
+closure_3_0_fix,closure_3_0.rst,sign-off,,,,,,,signoff run --only crossings clocks at a837224 on the closure_3_0 build; crossings 23 of 23 and clocks 29 of 29 with the eMMC capture crossings and the clocked-apart registers listed
+views_3_0,closure_3_0.rst,views,,,,,,,make -k views on the closure_3_0 build; GDS LEF netlist SPEF at three corners and constraints written and read back; Liberty not written: the router's timing-model command stopped with an internal error at the first corner
