@@ -72,3 +72,4 @@ flow_3_0f,freeze_3_0.rst,detailed route,0.005,0.000,0.057,14 edges over adjusted
 closure_3_0,closure_3_0.rst,sign-off,0.158,0.000,0.068,,0,972308,make signoff SIGNOFF_ARGS=--record -j 12 in a clean clone of d532a86 with the scan check corrected at 4ba21dd on the same build; SIGNOFF FAIL kourou_udc_125 24 passed; crossings and clocks failed on configuration entries; bench coverage mutants gatesim open on the resets race; DRC 0; LVS 26 of 26; power 43.6 mW; IR at 1.25x 0.216% VDD and 0.159% VSS; current density 32.4%; utilization 50.81%; 30 islands; every own check passes
 closure_3_0_fix,closure_3_0.rst,sign-off,,,,,,,signoff run --only crossings clocks at a837224 on the closure_3_0 build; crossings 23 of 23 and clocks 29 of 29 with the eMMC capture crossings and the clocked-apart registers listed
 views_3_0,closure_3_0.rst,views,,,,,,,make -k views on the closure_3_0 build; GDS LEF netlist SPEF at three corners and constraints written and read back; Liberty not written: the router's timing-model command stopped with an internal error at the first corner
+ci_3_0d,,CI,,,,,,,.ci/run on a clean clone of 3cd065d with an empty HOME; passed in 3 minutes 37 s; bench 16 of 17 with resets open; coverage and mutants open behind it; constraints complete in all four modes; placed core proven equal to its RTL; early sign-off passed; floorplan and scan targets met
