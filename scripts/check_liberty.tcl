@@ -37,9 +37,17 @@ if {$pins != [dict size $ports]} {
   lappend faults "$pins pins for [dict size $ports] ports"
 }
 
-# Arcs by kind; every output must be reached by one
+# Arcs by kind. Every output and inout must be reached by one, every inout must have its setup and hold, and an
+# arc may only start at a clock input.
 array set roles {setup 0 hold 0 {Reg Clk to Q} 0 other 0}
 set driven {}
+set checked {}
+set clocks {}
+foreach pin [get_lib_pins -quiet $name/kourou_udc/*] {
+  if {[get_property $pin is_clock] && [get_property $pin direction] eq "input"} {
+    lappend clocks [get_name $pin]
+  }
+}
 set arc_sets [$cell timing_arc_sets]
 foreach arc_set $arc_sets {
   set role [$arc_set role]
@@ -48,13 +56,28 @@ foreach arc_set $arc_sets {
   } else {
     incr roles(other)
   }
+  set to [[$arc_set to] name]
+  set from [[$arc_set from] name]
   if {$role eq "Reg Clk to Q" || $role eq "combinational"} {
-    lappend driven [[$arc_set to] name]
+    lappend driven $to
+  }
+  if {$role in {setup hold}} {
+    lappend checked "$to $role"
+  }
+  if {$role in {setup hold {Reg Clk to Q}} && $from ni $clocks} {
+    lappend faults "$role arc of $to starts at $from, which is no clock input"
   }
 }
 dict for {port direction} $ports {
   if {$direction ne "input" && $port ni $driven} {
     lappend faults "output $port has no arc into it"
+  }
+  if {$direction eq "inout"} {
+    foreach role {setup hold} {
+      if {"$port $role" ni $checked} {
+        lappend faults "inout $port has no $role arc"
+      }
+    }
   }
 }
 foreach role {setup hold {Reg Clk to Q}} {
