@@ -17,7 +17,9 @@ export FLOW_DIR
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODES := func shift mbist tap
 FLOW_SCRIPTS := flow/platform.tcl flow/pads.tcl flow/scan.tcl flow/guides.tcl
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+# The model's returned clock is read by the Liberty step alone, after the latency that it measures
+MODEL_CONSTRAINTS := constraints/model.sdc
+CONSTRAINTS := $(filter-out $(MODEL_CONSTRAINTS),$(wildcard constraints/*.sdc))
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 .PHONY: all synth floorplan scan pdn place stitch repair detail clock tree-repair global-route route final eco gds \
@@ -269,7 +271,7 @@ $(VIEW_SPEF_DIR)/%.spef:
 
 # One corner a session, in functional mode
 $(VIEWS_DIR)/kourou_udc_%.lib: $(VIEWS_DIR)/kourou_udc_%.spef $(LAYOUT).odb flow/timing_model.tcl flow/view_corner.tcl \
-  $(CONSTRAINTS)
+  $(CONSTRAINTS) $(MODEL_CONSTRAINTS)
 	mkdir -p $(VIEWS_DIR)/checks
 	VIEW_CORNER=$* VIEW_DB=$(LAYOUT).odb VIEW_SPEF=$< VIEW_LIBERTY=$@ THREADS=$(THREADS) \
 	  $(PNR) flow/timing_model.tcl 2>&1 | tee $(VIEWS_DIR)/checks/timing_model_$*.log
