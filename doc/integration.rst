@@ -475,7 +475,9 @@ view                                 source                                     
                                      corners and fill (``flow/views.tcl``)
 ``kourou_udc_CORNER.lib``            timing model in functional mode, one corner  the timer (``scripts/check_liberty.tcl``):
                                      a session, on that corner's SPEF             pins against the netlist's ports, arcs by
-                                     (``flow/timing_model.tcl``)                  kind, an arc into every output
+                                     (``flow/timing_model.tcl``)                  kind, an arc into every output, setup
+                                                                                  and hold on every inout, and every arc
+                                                                                  from a clock input
 ``kourou_udc_CORNER.spef``           copy of sign-off's extraction                the timer with the netlist
                                                                                   (``scripts/check_spef.tcl``): every name
                                                                                   found, every driver annotated except
@@ -486,7 +488,41 @@ view                                 source                                     
                                      with the files that it sources               constraints``
 ===================================  ===========================================  ==========================================
 
-``constraints/func.sdc`` has no ``set_driving_cell``, so the models are written from it as it stands.
+``constraints/func.sdc`` has no ``set_driving_cell``, so the models are written from it as it stands, with one
+change for the returned eMMC clock.
+
+A Liberty model can relate a check only to a clock input of the cell, and the timer follows no clock out through the
+``emmc_clk`` pad and back in at the same pin. ``flow/timing_model.tcl`` therefore first times the chip with
+``func.sdc`` and measures two latencies for each edge of the ``emmc_clk`` pin: ``core_clk`` to the pin, and the pin
+to the capture flops. ``constraints/model.sdc`` then defines ``emmc_clk_return`` again, divided by 4 from
+``core_clk`` on the same pad pin, as an ideal clock whose latency is their sum. The checks of ``emmc_cmd`` and
+``emmc_dat`` come out against ``core_clk``, and the pin's own timing is the check less the forward delay that
+``emmc_clk``'s own arc gives. At the slow corner the sum is 8.52 to 9.48 ns for the rising edge and 8.93 to
+9.92 ns for the falling one. ``model.sdc`` is read by this step alone and is not one of the modes.
+
+The slow model against sign-off's timing of the same ports, in the same session, is given below. The model's
+figures are looked up at the constraints' edges (3.5 ns for setup and clock-to-output, 0.5 ns for hold) and 8 pF.
+An eMMC check at the pin is the model's check less ``emmc_clk``'s forward delay (7.25 ns early, 8.08 ns late).
+
+==========================  ============================  =======================  ==========================
+port                        model (ns)                    sign-off (ns)            difference
+==========================  ============================  =======================  ==========================
+``emmc_dat[0]`` setup       -0.50 against ``core_clk``    7.06 before the pin's    0.26, the setup
+                                                          rise, so -0.19           uncertainty
+``emmc_dat[0]`` hold        5.59 (falling capture)        -2.26 after the pin's    0.05, the hold
+                                                          fall, so 5.64            uncertainty
+``emmc_cmd`` setup          -3.26                         4.29, so -2.96           0.30
+``emmc_cmd`` hold           7.60                          -0.43, so 7.65           0.05
+``emmc_clk`` out            7.43 to 7.65                  7.10 to 8.08             on-chip variation (5%)
+``emmc_cmd`` out            6.21 to 10.68                 5.90 to 11.25            on-chip variation
+``emmc_dat[0]`` out         7.18 to 11.35                 6.82 to 11.96            on-chip variation
+``utmi_rxvalid`` setup      5.80                          6.07                     0.26, the setup uncertainty
+``utmi_txvalid`` out        6.72 to 6.94                  6.39 to 7.29             on-chip variation
+==========================  ============================  =======================  ==========================
+
+So the model's checks carry the constraints' on-chip variation but not the clock uncertainty, which is the
+integrator's own, and its clock-to-output arcs carry neither. The eMMC outputs are timed from the falling
+``core_clk`` edge, as the chip launches them.
 
 Some points matter when the views are used:
 
@@ -499,6 +535,14 @@ Some points matter when the views are used:
 * The netlist keeps the antenna diodes because the SPEF names their pins. The project's own gate-level runs use
   the layout's own netlist (``8_eco.v``, ``7_eco.v``), the same netlist without the diodes.
 * The fast model takes its SRAM delays at -55 C (see below).
+* The checks of the falling-edge eMMC captures are written as ``setup_falling`` and ``hold_falling`` of
+  ``core_clk``, because the returned clock's falling edge makes them. That edge follows a rising ``core_clk`` edge
+  (16 ns after the one that makes the rising edge), so an integrator must read these checks against that rising
+  edge. The model cannot carry the divide by 4 either, so every eMMC check needs the integrator's own multicycle.
+* The returned clock's latency is measured from an ideal edge at the ``emmc_clk`` pad pin, as sign-off times it,
+  although ``emmc_clk`` leaves that pin with a 2.4 ns edge into 8 pF at the slow corner. The input buffer's delay
+  at that edge is not in the model, nor in sign-off.
+* The model's constrained-pin tables end at 0.6 ns, so the 3.5 ns board edges of the constraints lie outside them.
 
 Figures that rest on SRAM models
 ================================
