@@ -178,7 +178,7 @@ with the new cases.
 What remains
 ------------
 
-Mutants 23 and 95 stay survivors. Neither changes anything that the specification defines at the pins of the RTL, so
+Mutants 23 and 95 stayed survivors at that point (95 is caught since release 3.0's clock gate check, below). Neither changes anything that the specification defines at the pins of the RTL, so
 no testbench case can catch them. They would leave the draw only if the sign-off command's proof of 23 or its
 set-aside analysis of 95 finished on this design. The case for 102 is timed, and the mutant should be planted again
 whenever the start of the ``uas`` run changes.
@@ -191,3 +191,53 @@ at ``67762b0``: 29 of 30 caught and 19 of 20 in control logic, with 23 and 95 th
 mutants of ``tap_ctrl`` and one of ``emmc_init``, all caught, the first two by the ``mbist`` run with its refused bus
 width and the third by the ``workload`` run. The timed case for 102 still catches it in the ``uas`` run, although the
 identification ahead of it is 250 us longer, and 27 is caught by the ``mbist`` run.
+
+Release 3.0
+-----------
+
+The whole run ``closure_faults`` on the mended RTL of release 3.0 drew a new sample, in which 28 of 30 and 19 of 20
+were caught. Three mutants survived::
+
+    10  rtl/task_table.sv:858: bit 5 of '~abort' stuck at 1, in the logic of u_core.u_task.dout_failed_open
+    24  rtl/task_front.sv:102: bit 2 of a constant inverted in 'state <= IDLE;', in the logic of u_core.u_task.u_front.state
+    95  rtl/udc_reset.sv:31: u_core.u_emmc.u_dat.u_crc.scan_enable stuck at 0
+
+Mutant 24 is mutant 23 above, moved by the lines added to ``task_front``, and its analysis still holds. The stray
+RESPONSE IU after an abort is pushed one cycle after ``abort_all`` and dropped in the quiet window, and its aborts
+land only on free entries. A scratch case that filled the status ring with 20 INQUIRY answers while the host held the
+status pipe, then sent SET_INTERFACE and required a NAK on EP1 for 20 us, passed with and without the mutant (the
+project's simulator on a copy of the RTL with the mutant planted). The one lasting change is the turn between tags and
+immediate answers, which the dropped IU hands to the tags. Seeing it needs a tag and an immediate answer both waiting
+at the first status pick after the abort, and *kourou-udc interface* does not say whether that turn survives a
+SET_INTERFACE or a bus reset. No case was written.
+
+Mutant 10 keeps entry 5's failed write holding the next WRITE READY IU after the write is aborted. A write has at most
+one device task in flight, and its failed flag is set only by a completion, so a failed and aborted write has nothing
+in flight. It leaves the data-out pipe at the next packet boundary, its slots go back in one free operation, and the
+entry is released. The extra hold therefore lasts a few tens of core cycles, and delays a younger write's WRITE READY
+IU only if that write becomes eligible inside it. The host sees the IU only at its next IN on EP1, about 1 us later,
+and the documents give no bound on the READY latency, so no case at the pins can judge it. This comes from reading
+the RTL. The mutant was not simulated.
+
+Mutant 95 escaped because no run raised ``scan_en`` in test mode. In the flattened design of the mutant check the
+mutated net is the scan enable shared by every clock gate, not only by the two CRC gates. The ``mbist`` run now ends
+with a scan shift phase: SCAN_MODE through the TAP, ``scan_en`` high and 40 core cycles in which a probe, bound by the
+kit cell's name to every ``sg13g2_slgcp_1`` (162 in the RTL, in the flattened design and in the routed netlist),
+counts every rising clock edge that the gated clock misses. A TAP reset and a chip reset end the phase. The run with
+the mutant, on the mutant check's own flattened design rebuilt with this testbench, fails with::
+
+    ERROR 255220.0 ns tb: scan shift: clock gates missed 6480 clock edges, the first at
+    kourou_udc_tb.dut.u_core.u_task.u_tags.entry[9].u_gate.u_cell.u_clock_gate_probe (SCE 0)
+
+and passes without it, as does the ``mbist`` run on the RTL and on the routed netlist of ``closure_faults``. A copy of
+the testbench with ``scan_en`` left low gave the same 6,480 misses on the RTL and on the netlist. The phase shifts at
+the bench's 8 ns core clock, not at the 25 MHz shift rate, which does not matter at zero delay.
+
+=======  ================================================  =============  ==========================================
+mutant   case                                              clean RTL      mutant
+=======  ================================================  =============  ==========================================
+10       none, a delay of tens of cycles with no bound     not run        not simulated
+24       none, not observable at the pins                  scratch case   scratch case passes
+                                                           passes
+95       ``mbist``, scan shift through the clock gates     BENCH PASS     BENCH FAIL, 6,480 missed edges
+=======  ================================================  =============  ==========================================
