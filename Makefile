@@ -229,6 +229,18 @@ pinout-check: $(PINOUT_INPUTS)
 
 # Supply current density of every grid segment and via from sign-off's IR run, against 60% of the LEF's DC limit at
 # 1.25 times the workload current; it reads the sign-off output, so it runs after the sign-off command
+# The returned eMMC clock's falling edge at the slow and fast corners, on sign-off's extraction: the emmc_clk pad's
+# edge rate and the falling captures' hold slack, which together bound the input buffer's delay that sign-off leaves out
+.PHONY: returned-clock
+returned-clock:
+	mkdir -p $(OWN_DIR)
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  VIEW_CORNER=$$corner VIEW_DB=$(LAYOUT).odb VIEW_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef THREADS=$(THREADS) \
+	    $(PNR) scripts/returned_clock.tcl > $(OWN_DIR)/returned_clock_$$corner.log 2>&1 || exit 1; \
+	  grep -q '^RETURNED CLOCK' $(OWN_DIR)/returned_clock_$$corner.log || exit 1; \
+	  grep '^emmc_clk \|^RETURNED CLOCK' $(OWN_DIR)/returned_clock_$$corner.log; \
+	done
+
 .PHONY: current-density
 CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
   $(BOND_LEF) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
