@@ -178,7 +178,7 @@ with the new cases.
 What remains
 ------------
 
-Mutants 23 and 95 stayed survivors at that point (95 is caught since release 3.0's clock gate check, below). Neither changes anything that the specification defines at the pins of the RTL, so
+Mutants 23 and 95 stay survivors. Neither changes anything that the specification defines at the pins of the RTL, so
 no testbench case can catch them. They would leave the draw only if the sign-off command's proof of 23 or its
 set-aside analysis of 95 finished on this design. The case for 102 is timed, and the mutant should be planted again
 whenever the start of the ``uas`` run changes.
@@ -220,18 +220,25 @@ and the documents give no bound on the READY latency, so no case at the pins can
 the RTL. The mutant was not simulated.
 
 Mutant 95 escaped because no run raised ``scan_en`` in test mode. In the flattened design of the mutant check the
-mutated net is the scan enable shared by every clock gate, not only by the two CRC gates. The ``mbist`` run now ends
-with a scan shift phase: SCAN_MODE through the TAP, ``scan_en`` high and 40 core cycles in which a probe, bound by the
-kit cell's name to every ``sg13g2_slgcp_1`` (162 in the RTL, in the flattened design and in the routed netlist),
-counts every rising clock edge that the gated clock misses. A TAP reset and a chip reset end the phase. The run with
-the mutant, on the mutant check's own flattened design rebuilt with this testbench, fails with::
+mutated net is the scan enable shared by every clock gate, not only by the two CRC gates. A scan shift phase at the
+end of the ``mbist`` run was tried: SCAN_MODE through the TAP, ``scan_en`` high and 40 core cycles in which a probe,
+bound by the kit cell's name to every ``sg13g2_slgcp_1`` (162 in the RTL, in the flattened design and in the routed
+netlist), counted every rising clock edge that the gated clock missed. On the mutant check's own flattened design,
+rebuilt with that testbench, the run with the mutant failed with::
 
     ERROR 255220.0 ns tb: scan shift: clock gates missed 6480 clock edges, the first at
     kourou_udc_tb.dut.u_core.u_task.u_tags.entry[9].u_gate.u_cell.u_clock_gate_probe (SCE 0)
 
-and passes without it, as does the ``mbist`` run on the RTL and on the routed netlist of ``closure_faults``. A copy of
-the testbench with ``scan_en`` left low gave the same 6,480 misses on the RTL and on the netlist. The phase shifts at
-the bench's 8 ns core clock, not at the 25 MHz shift rate, which does not matter at zero delay.
+and passed without it, as did the ``mbist`` run on the RTL and on the routed netlist of ``closure_faults``. The
+sign-off command's design check then failed on the bind, in a CI run at ``552bc6d``::
+
+    FAIL  design       13 of 14 items passed, 4 s
+            fail bench/inside: 1 places where the bench reaches inside the design: tb/kourou_udc_tb.sv:154 bind sg13g2_slgcp_1
+
+The same run's bench check, beside a sign-off run's DRC, reported 1,926 s of runs with the probe, against 492 s in ``vbench_faults``. The probe was taken out
+again, so mutant 95 stays a survivor. A check of the clock gates in shift that sign-off accepts must come from the
+pins, and at the RTL no pin shows a closed gate, since the chains exist only in the netlist. There the project's
+scan-shift simulation of the routed netlist flushes every chain.
 
 =======  ================================================  =============  ==========================================
 mutant   case                                              clean RTL      mutant
@@ -239,5 +246,6 @@ mutant   case                                              clean RTL      mutant
 10       none, a delay of tens of cycles with no bound     not run        not simulated
 24       none, not observable at the pins                  scratch case   scratch case passes
                                                            passes
-95       ``mbist``, scan shift through the clock gates     BENCH PASS     BENCH FAIL, 6,480 missed edges
+95       none, the probe that caught it reached inside     BENCH PASS     BENCH FAIL with the probe, 6,480 missed
+         the design                                                       edges
 =======  ================================================  =============  ==========================================
