@@ -204,7 +204,7 @@ release   IDCODE       change                                                 BS
                        five more bits); a fix in Metal1 to Metal4 alone
 3.0       44B55FFDh    release 2.1's function with the core at 125 MHz, a     ``doc/bsdl/kourou_udc_3_0.bsd``
                        new eMMC timing and a later reset release (see
-                       Release 3.0 on a board); not yet signed off
+                       Release 3.0 on a board); signed off in closure_3_0c
 ========  ===========  =====================================================  ==============================
 
 Each revision has its own BSDL file, which differ only in the version bits of IDCODE_REGISTER. A file with the
@@ -500,7 +500,7 @@ to the capture flops. ``constraints/model.sdc`` then defines ``emmc_clk_return``
 ``emmc_clk``'s own arc gives. At the slow corner the sum is 8.52 to 9.48 ns for the rising edge and 8.93 to
 9.92 ns for the falling one. ``model.sdc`` is read by this step alone and is not one of the modes.
 
-The slow model against sign-off's timing of the same ports, in the same session, is given below. The model's
+The slow model of run ``views_3_0c`` (``make views`` on the build of ``closure_3_0c``) against sign-off's timing of the same ports, in the same session, is given below. The model's
 figures are looked up at the constraints' edges (3.5 ns for setup and clock-to-output, 0.5 ns for hold) and 8 pF.
 An eMMC check at the pin is the model's check less ``emmc_clk``'s forward delay (7.25 ns early, 8.08 ns late).
 

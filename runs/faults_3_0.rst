@@ -5,7 +5,7 @@ Twelve faults of release 3.0 were seen at the chip's pins with legal input: USB 
 a slot deadlock, the eMMC queue's flush after a reset, the eMMC pins in a chip reset and the overlapped-tag check of
 commands that the parser answers at once. Each has a case of its own in the testbench (``tb/cases_*.svh``), which a
 run of ``design.json`` calls after its test, and each case failed on the RTL of release 3.0 and passes on the mended
-RTL. The layout was then built again from the mended sources (see the README for the whole run).
+RTL. The layout was then built again from the mended sources and signed off in the whole run ``closure_3_0c``.
 
 Cases and runs
 --------------
@@ -81,6 +81,41 @@ whole-queue CMD48. A device already configured in high speed is started again wi
 connects, since a bus reset costs 3 ms of idle bus. While ``reset_execute`` aborts a write, the eMMC device model
 takes a block that ends with a spoiled CRC as a rejected block (negative CRC status) rather than as an error, because
 the host spoils the CRC of a block that the abort has starved. Outside that window a wrong CRC still fails the run.
+
+The layout and its sign-off
+---------------------------
+
+``make signoff SIGNOFF_ARGS="--record -j 14"`` in a clean clone of ``19e0f44`` built the flow from synthesis to the
+sealed and filled GDS in about 15 minutes, ran the project's own checks in 19 and then the whole sign-off run
+(``closure_3_0c``), which took about 2 hours 17 minutes beside other runs::
+
+    PASS  slack        84 of 84 items passed, 261 s
+    PASS  bench        17 of 17 items passed, 996 s
+    PASS  gatesim      24 of 24 items passed, 5035 s
+    PASS  mutants      2 of 2 items passed, 5586 s
+    PASS  drc          3 of 3 items passed, 7373 s
+    PASS  faults       16 of 16 items passed, 731 s
+    SIGNOFF PASS kourou_udc_125: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The layout is the one that the unfinished run ``closure_faults`` had built from ``a4b0b88``, which differs from
+``19e0f44`` only in documents: its routed DEF and netlist have the same checksums. Against release 3.0's first
+layout (``closure_3_0``):
+
+=================================  ==================  ==================
+figure                             ``closure_3_0``     ``closure_3_0c``
+=================================  ==================  ==================
+worst setup slack (slow, func)     +0.158 ns           +0.109 ns
+worst hold slack (fast)            +0.068 ns           +0.073 ns
+cell area                          972,308 um2         974,785 um2
+power in the workload (slow)       43.6 mW             43.92 mW
+static drop at 1.25 times, VDD     0.216%              0.205%
+=================================  ==================  ==================
+
+The mends cost 0.049 ns of setup at the slow corner and 2,477 um2 of cells.
+
+Current density (``make current-density``) used at most 27.4% of its limit (Metal1, VSS), and the power-integrity
+step read 0.1636% (VDD) and 0.1251% (VSS) of drop at the workload's power with the SRAMs' access power put in. The
+full report is in the run's excerpt, ``runs/closure_3_0c_signoff.txt``.
 
 What was not done
 -----------------

@@ -77,3 +77,8 @@ bench_faults_base,faults_3_0.rst,simulation,,,,,,,twelve runs with the fault cas
 bench_faults,faults_3_0.rst,simulation,,,,,,,twelve runs with the fault cases on the mended RTL at e0cdb07; 12 of 12 pass
 vbench_faults,faults_3_0.rst,sign-off,,,,,,,signoff --only design bench on a4b0b88; bench 17 of 17; runs 492 s in all
 closure_faults,faults_3_0.rst,sign-off,,,,,0,974785,make signoff --record -j 14 in a clean clone of a4b0b88; unfinished when read; every finished check passed incl. slack 84 of 84 bench coverage gatesim LVS DRC mutants 28 of 30 and 19 of 20; clock 2.578 ns and 0.433 ns; utilization 50.88%; 30 islands
+closure_3_0c,faults_3_0.rst,sign-off,0.109,0.000,0.073,,0,974785,make signoff SIGNOFF_ARGS=--record -j 14 in a clean clone of 19e0f44 in 2 h 54 min with the flow; SIGNOFF PASS kourou_udc_125 30 passed; bench 17 of 17 (480 s of runs); mutants 28 of 30 and 19 of 20 (survivors 10 24 95); coverage 96.1% lines 93.2% branches; power 43.92 mW; IR 0.165%; current density 27.4% of its limit; clock 2.578 ns and 0.433 ns; utilization 50.88%; 30 islands at 292.9 um; same DEF and netlist checksums as closure_faults
+ci_552bc6d,mutant_survivors.rst,CI,,,,,,,.ci/run on a clean clone of 552bc6d with an empty HOME beside closure_3_0c's DRC; design failed on the clock gate probe's bind (bench/inside); bench 17 of 17 with 1926 s of runs; stopped
+ci_ebbe730,,CI,,,,,,,.ci/run on a clean clone of ebbe730 with an empty HOME beside closure_3_0c's DRC and current-density steps; passed in 22 minutes 56 s; bench 17 of 17 (370 s of runs); coverage; mutants 1190 s; constraints in all four modes; placed core proven equal to its RTL; floorplan and scan targets met
+views_3_0c,,views,,,,,,,make -k views THREADS=4 on the closure_3_0c build at 0ea946d; GDS LEF SPEF (three corners) and Liberty (three corners 275 arc sets each) all read back with PASS
+returned_clock_3_0c,,report,,,,,,,make returned-clock THREADS=4 on the closure_3_0c build at 0ea946d; emmc_clk falling edge 2.25 to 2.26 ns slow and 1.03 ns fast; falling-capture hold slack 2.026 ns slow and 0.886 ns fast
