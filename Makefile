@@ -432,8 +432,9 @@ signoff: $(LAYOUT).gds clock-check scan-check x-check netlist-bench bsdl-check p
 
 # The release bars on the same build, after make signoff
 .PHONY: release
+RELEASE_ARGS ?=
 release:
-	signoff run $(SIGNOFF_CONFIG) --release --out build/release
+	signoff run $(SIGNOFF_CONFIG) --release $(RELEASE_ARGS) --out build/release
 
 versions:
 	$(TOOL_VERSIONS)
