@@ -117,6 +117,11 @@ Current density (``make current-density``) used at most 27.4% of its limit (Meta
 step read 0.1636% (VDD) and 0.1251% (VSS) of drop at the workload's power with the SRAMs' access power put in. The
 full report is in the run's excerpt, ``runs/closure_3_0c_signoff.txt``.
 
+The release run ``release_3_0`` (``signoff run signoff/kourou_udc_125.toml --release -j 14``, which ``make release
+RELEASE_ARGS="-j 14"`` runs) on the same build, in a checkout of the record commit ``0ea946d``, took 76 minutes and
+ended ``SIGNOFF PASS kourou_udc_125: 31 passed; not applicable: frozen, rebuilt, levels``, with the record check 21 of
+21 (``runs/release_3_0_signoff.txt``).
+
 What was not done
 -----------------
 

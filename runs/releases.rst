@@ -2,7 +2,7 @@ Releases and their rebuilds
 ===========================
 
 Every release is built by ``make signoff`` at its release commit, and its figures of record are those of its whole
-run. This file keeps how each is rebuilt and the figures of releases 2.0 and 2.1.
+run. This file keeps how each is rebuilt and the figures of releases 2.0 and 2.1. Release 3.0's are in the README.
 
 Rebuilding a release
 --------------------
@@ -49,6 +49,16 @@ because their records were committed after them: at ``67762b0`` ``runs/signoff.c
      - ``signoff/kourou_udc_eco2.toml``
      - ``SIGNOFF PASS kourou_udc_eco2``, 31 passed (run ``closure_2_1b``); release run 32 passed (run ``release_2_1``)
      - ``build/eco/8_eco``, 34B55FFDh
+   * - 3.0
+     - ``19e0f44``
+     - ``0ea946d``
+     - ``signoff/kourou_udc_125.toml``
+     - ``SIGNOFF PASS kourou_udc_125``, 30 passed (run ``closure_3_0c``); release run 31 passed (run ``release_3_0``)
+     - ``build/flow/7_eco``, 44B55FFDh
+
+Release 3.0 is built by ``make signoff`` at ``19e0f44`` or at any later commit of main that changes only records,
+documents and the hand-off views' scripts, as the record commit ``0ea946d`` does. At ``19e0f44`` the record check
+has no row of ``kourou_udc_125`` to compare and is not applicable; from ``0ea946d`` on it compares the row.
 
 At ``e6895f3`` ``make signoff`` builds release 1.0 and signs it off. At ``67762b0`` it rebuilds release 1.0, checks it
 against the checksums of its signed-off build, makes release 1.1 from it by the functional ECO and signs that off
