@@ -56,8 +56,9 @@ because their records were committed after them: at ``67762b0`` ``runs/signoff.c
      - ``SIGNOFF PASS kourou_udc_125``, 30 passed (run ``closure_3_0c``); release run 31 passed (run ``release_3_0``)
      - ``build/flow/7_eco``, 44B55FFDh
 
-Release 3.0 is built by ``make signoff`` at ``19e0f44`` or at any later commit of main that changes only records,
-documents and the hand-off views' scripts, as the record commit ``0ea946d`` does. At ``19e0f44`` the record check
+Release 3.0 is built by ``make signoff`` at ``19e0f44`` or at a later commit of main that leaves the RTL, the testbench,
+the modes' constraints and the layout's scripts as they are there, as main does at the record commit ``0ea946d`` and
+after it (those later commits change records, documents, the Liberty step and the report targets). At ``19e0f44`` the record check
 has no row of ``kourou_udc_125`` to compare and is not applicable; from ``0ea946d`` on it compares the row.
 
 At ``e6895f3`` ``make signoff`` builds release 1.0 and signs it off. At ``67762b0`` it rebuilds release 1.0, checks it
