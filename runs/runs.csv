@@ -83,3 +83,4 @@ ci_ebbe730,,CI,,,,,,,.ci/run on a clean clone of ebbe730 with an empty HOME besi
 views_3_0c,,views,,,,,,,make -k views THREADS=4 on the closure_3_0c build at 0ea946d; GDS LEF SPEF (three corners) and Liberty (three corners 275 arc sets each) all read back with PASS
 returned_clock_3_0c,,report,,,,,,,make returned-clock THREADS=4 on the closure_3_0c build at 0ea946d; emmc_clk falling edge 2.25 to 2.26 ns slow and 1.03 ns fast; falling-capture hold slack 2.026 ns slow and 0.886 ns fast
 release_3_0,faults_3_0.rst,sign-off (release),0.109,0.000,0.073,,0,974785,signoff run --release -j 14 on the closure_3_0c build in a checkout of 0ea946d in 76 minutes; SIGNOFF PASS kourou_udc_125 31 passed; record 21 of 21; bench 17 of 17; gatesim 24 of 24; mutants 28 of 30 and 19 of 20 (survivors 10 24 95); faults 16 of 16
+ci_041a0c6,,CI,,,,,,,.ci/run on a clean clone of 041a0c6 with an empty HOME on an otherwise quiet machine; passed in 24 minutes 2 s; bench 17 of 17, coverage and mutants done 234 s, 306 s and 1249 s into the run; constraints in all four modes; placed core proven equal to its RTL; early sign-off; floorplan and scan targets met
