@@ -514,7 +514,9 @@ packet again with the same PID, ACKs it, drops it and then gets the CSW.
 
 When the host's ACK of a CSW is lost, the host has its CSW and sends the next CBW, which is taken. The CSW stays in
 the transmit path until an ACK. The host's next IN on EP1, for the data or the CSW of the next command, gets it again
-with the old PID, ACKs it and drops it. Such a copy may carry the residue of the next command.
+with the old PID, ACKs it and drops it. Such a copy may carry the residue of the next command. An EP2 halt of the next
+command does not wait for that IN: EP2 is halted as soon as the command's CSW is ready, after the data that the command
+takes. After the host's CLEAR_FEATURE(HALT) of EP2, its IN on EP1 gets the old copy and the next IN the new CSW.
 
 REQUEST SENSE
 -------------
@@ -580,13 +582,15 @@ A tag that fails after its READY IU, while its transfer is still open at the hos
 back until its own Sense IU with CHECK CONDITION has been built. The host queues the transfers of a pipe in READY order
 and ends the failed one at that Sense IU, so the younger tag's data never lands in it. A failed read holds the data-in
 pipe in this way, and a failed write holds the data-out pipe only if it had device tasks left to issue, since otherwise
-the host has sent all its data.
+the host has sent all its data. A tag that is aborted after its READY IU holds its pipe in the same way until the
+Response IU of the abort has been built (see Task management).
 
 Among tags eligible for a READ READY, WRITE READY or Sense IU, the one whose command arrived first is served first.
 Immediate answers (TASK SET FULL, overlapped tag, check conditions, task management) are served in the order they
 were queued. While both kinds wait, they take turns: after an IU for a tag the next IU built is a waiting immediate
-answer, and after an immediate answer it is the oldest eligible tag's. A tag goes first after reset. IUs are sent in
-the order they were built.
+answer, and after an immediate answer it is the oldest eligible tag's. A tag goes first after reset. A tag whose READY
+IU is held back by a failed or aborted tag is not eligible, so the turns never put that READY IU ahead of the Sense IU
+or Response IU that holds it. IUs are sent in the order they were built.
 
 A tag is free for a new command as soon as the status builder takes its Sense IU, which is before the host receives
 it. A Command IU whose tag belongs to a live task gets a Response IU with OVERLAPPED TAG ATTEMPTED (0Ah) and
@@ -631,7 +635,9 @@ An aborted or failed write that owns the data-out pipe gives the pipe up at the 
 EP4 holds for its next packet is handed back unused, a packet already arriving is taken and then dropped with the
 task, and the next write gets its WRITE READY IU. A packet that the host still sends for the stopped write after that
 boundary gets NAK, since EP4 waits for the ACK of the next WRITE READY IU (see Order of a task), and the host ends that
-transfer when it receives the Response IU or the CHECK CONDITION.
+transfer when it receives the Response IU or the CHECK CONDITION. The next write's WRITE READY IU is built only after
+that Response IU, so no packet of the stopped write is taken for another command. An aborted read holds the next READ
+READY IU in the same way.
 
 When a read is aborted while one of its data-in packets holds the transmit path, the core withdraws that packet
 (core event ``CEV_IN_WITHDRAW``), whether it still waits for its first IN or is a repeat whose ACK was lost. The
@@ -1161,8 +1167,5 @@ The sources leave these points open. Each needs a decision before the behaviour 
   framing.
 * The sense data that REQUEST SENSE returns are not cleared by a command that ends with GOOD.
 * Which sectors of a failed read reach the host before its CHECK CONDITION is not specified.
-* An aborted task that owns a data pipe holds no READY IU back. Its Response IU comes from the immediate queue, which
-  takes turns with the eligible tags, so while the queue has lost its turn the next tag's READY IU on that pipe can
-  reach the host first.
 * There is no time limit on the eMMC busy after a write or an R1b response.
 * Functional traffic during memory BIST is not specified.

@@ -367,7 +367,9 @@ Slots and pipes
    A failed entry that had its READ READY keeps the next READ READY back until its own Sense IU is taken, and a
    failed write that had its WRITE READY and still had device tasks to issue does the same for WRITE READY. The host
    queues each pipe's transfers in READY order and the failed transfer stays open until its CHECK CONDITION, so a
-   READY IU ahead of it would hand the younger tag's data to the failed one.
+   READY IU ahead of it would hand the younger tag's data to the failed one. An entry aborted under the same
+   conditions holds the pipe until the abort's Response IU is taken from the immediate queue. The Response IU's queue
+   word carries the pipe, because the entry itself may be released before that IU's turn comes.
 4. A read becomes eligible for READ READY when its first device task completes, and for its Sense IU or CSW at
    ``din_done`` of its last sector. A write becomes eligible for its Sense IU when its last device task completes.
 
@@ -398,7 +400,9 @@ Lost ACK and replay
    timeout, whichever comes first.
 9. BOT needs no timer. The host's next IN, which asks for the CSW, gets the same packet with the same toggle, ACKs it
    and drops it. A CSW whose ACK is lost ends the status phase at that send, so the next CBW is taken, and the
-   host's next IN on EP1 gets the CSW again with the old toggle, ACKs it and drops it. A repeated OUT packet (toggle
+   host's next IN on EP1 gets the CSW again with the old toggle, ACKs it and drops it. The next command's EP2 halt
+   is requested once its CSW is built, not when the sequencer takes it, since a host in its data-out phase sends no
+   IN on EP1 until EP2 stalls. A repeated OUT packet (toggle
    unchanged) is ACKed and dropped whatever the room, and a new OUT packet is NAKed while the receive FIFO cannot take
    a whole packet. Until a packet with the new toggle arrives, a PING is ACKed even without room, so that the host
    can send its repeat.
