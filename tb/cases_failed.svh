@@ -5,6 +5,7 @@ task automatic cases_failed(input string name, output logic known);
   case (name)
     "failed_order": case_failed_order();
     "abort_dout_late": case_abort_dout_late();
+    "abort_owner_order": case_abort_owner_order();
     default: known = 1'b0;
   endcase
 endtask
@@ -114,5 +115,269 @@ task automatic case_abort_dout_late();
     if (uas_active[first]) error($sformatf("tag %0d not aborted", first));
     uas_drop_pipes(next);
     check_emmc_writes(lba + 16, 4);
+  end
+endtask
+
+// State of one abort_owner_order round as the host sees it on EP1
+localparam logic [15:0] OWNER_TM_TAG = 16'h2d00;
+localparam logic [15:0] OWNER_TUR_TAG = 16'h2c00;
+localparam int          OWNER_TURS = 19;
+
+logic [15:0] owner_tag_a;
+logic [15:0] owner_tag_b;
+logic [7:0]  owner_ready_id;
+logic [7:0]  owner_cdb_b[16];
+logic        owner_ready_a;
+logic        owner_ready_b;
+logic        owner_sense_b;
+logic        owner_open_a;
+logic        owner_aborted;
+logic        owner_response;
+int          owner_done_b;
+int          owner_tur_seen[OWNER_TURS];
+string       owner_order;
+
+// Command and Task Management IUs, built here because the UAS driver keeps tags below 256
+task automatic owner_command(input logic [15:0] tag, input logic [7:0] opcode, input longint unsigned lba,
+                             input int blocks);
+  logic [7:0] cdb[16];
+  logic [7:0] iu[$];
+  int         result;
+  make_cdb(opcode, lba, blocks, cdb);
+  iu = {8'h01, 8'h00, tag[15:8], tag[7:0], 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
+        8'h00, 8'h00};
+  for (int i = 0; i < 16; i++) iu.push_back(cdb[i]);
+  u_host.bulk_out(EP_COMMAND, iu, 0, OUT_RETRY_TRIES, result);
+  if (result != R_ACK && result != R_NYET) error($sformatf("Command IU of tag %04x not taken (%0d)", tag, result));
+endtask
+
+task automatic owner_abort(input logic [15:0] tag, input logic [15:0] task_tag);
+  logic [7:0] iu[$];
+  int         result;
+  iu = {8'h05, 8'h00, tag[15:8], tag[7:0], 8'h01, 8'h00, task_tag[15:8], task_tag[7:0], 8'h00, 8'h00, 8'h00, 8'h00,
+        8'h00, 8'h00, 8'h00, 8'h00};
+  u_host.bulk_out(EP_COMMAND, iu, 0, OUT_RETRY_TRIES, result);
+  if (result != R_ACK && result != R_NYET) error($sformatf("ABORT TASK of tag %04x not taken (%0d)", tag, result));
+endtask
+
+// A data packet against what the eMMC device holds at an LBA
+function automatic logic owner_device_sector(input longint unsigned lba, input logic [7:0] payload[$]);
+  if (payload.size() != 512) return 1'b0;
+  for (int i = 0; i < 512; i++) if (payload[i] !== u_emmc.sector_byte(32'(lba), i)) return 1'b0;
+  return 1'b1;
+endfunction
+
+// One IN on EP1, and what the host makes of its IU
+task automatic owner_poll_status();
+  logic [7:0]  iu[$];
+  logic [15:0] tag;
+  logic [7:0]  cdb[16];
+  int          result;
+  int          index;
+  string       ready_name;
+  u_host.in_transaction(EP_STATUS, IN_NORMAL, result, iu);
+  if (result == R_STALL) error("status pipe stalled");
+  if (result != R_ACK) return;
+  if (iu.size() < 4) begin
+    error($sformatf("status IU of %0d bytes", iu.size()));
+    return;
+  end
+  tag = {iu[2], iu[3]};
+  index = int'(tag) - int'(OWNER_TUR_TAG);
+  ready_name = owner_ready_id == 8'h07 ? "WRITE READY" : "READ READY";
+  owner_order = {owner_order, $sformatf(" %02x/%04x", iu[0], tag)};
+
+  if (iu[0] == owner_ready_id && iu.size() == 4) begin
+    if (owner_aborted && !owner_response) begin
+      error($sformatf("%s for tag %04x reached the host before the Response IU of %04x, while the transfer of aborted tag %04x is open",
+                      ready_name, tag, OWNER_TM_TAG, owner_tag_a));
+    end
+    if (tag == owner_tag_a && !owner_ready_a && !owner_aborted) begin
+      owner_ready_a = 1'b1;
+      owner_open_a = 1'b1;
+    end else if (tag == owner_tag_b && !owner_ready_b) begin
+      owner_ready_b = 1'b1;
+    end else begin
+      error($sformatf("unexpected %s for tag %04x", ready_name, tag));
+    end
+  end else if (iu[0] == 8'h03 && index >= 0 && index < OWNER_TURS && owner_tur_seen[index] == 0) begin
+    make_cdb(8'h00, 0, 0, cdb);
+    u_ref.check_sense_iu(iu, tag, u_ref.decode(cdb, 8'd0, 1'b0));
+    owner_tur_seen[index]++;
+  end else if (iu[0] == 8'h03 && tag == owner_tag_b && owner_ready_b && !owner_sense_b) begin
+    if (owner_done_b != 4) error($sformatf("Sense IU of tag %04x after %0d of its 4 packets", tag, owner_done_b));
+    u_ref.check_sense_iu(iu, tag, u_ref.decode(owner_cdb_b, 8'd0, 1'b0));
+    owner_sense_b = 1'b1;
+  end else if (iu[0] == 8'h04 && tag == OWNER_TM_TAG && owner_aborted && !owner_response) begin
+    if (iu.size() != 8 || iu[7] != 8'h00) error($sformatf("ABORT TASK answered %02x in %0d bytes", iu[7], iu.size()));
+    owner_response = 1'b1;
+    owner_open_a = 1'b0;
+  end else if (tag == owner_tag_a) begin
+    error($sformatf("IU %02x for tag %04x, which the host aborted", iu[0], tag));
+  end else begin
+    error($sformatf("unexpected IU %02x of %0d bytes for tag %04x", iu[0], iu.size(), tag));
+  end
+endtask
+
+// One round of abort_owner_order: A of 16 blocks owns the pipe and B of 4 blocks waits for it. The host moves
+// packets of A, holds the next one, and aborts A behind 19 immediate answers.
+task automatic abort_owner_round(input logic write, input int packets, input int round);
+  localparam longint LBA_A = 0;
+  localparam longint LBA_B = 500;
+  logic [7:0] opcode;
+  logic [7:0] payload[$];
+  int         seed_a;
+  int         seed_b;
+  int         done_a;
+  int         result;
+  int         missing;
+  realtime    start;
+  realtime    aborted_at;
+  string      part;
+
+  opcode = write ? 8'h2a : 8'h28;
+  owner_tag_a = write ? 16'h2a00 : 16'h2e00;
+  owner_tag_b = write ? 16'h2b00 : 16'h2f00;
+  owner_ready_id = write ? 8'h07 : 8'h06;
+  make_cdb(opcode, LBA_B, 4, owner_cdb_b);
+  owner_ready_a = 1'b0;
+  owner_ready_b = 1'b0;
+  owner_sense_b = 1'b0;
+  owner_open_a = 1'b0;
+  owner_aborted = 1'b0;
+  owner_response = 1'b0;
+  owner_done_b = 0;
+  foreach (owner_tur_seen[i]) owner_tur_seen[i] = 0;
+  owner_order = "";
+  seed_a = 16'h2a00 + round;
+  seed_b = 16'h2b00 + round;
+  done_a = 0;
+  part = $sformatf("abort owner order: %s of %04x held after packet %0d", write ? "write" : "read", owner_tag_a,
+                   packets);
+  note(part);
+
+  // A, then B 2 us later. The eMMC host may execute B's device task ahead of A's, and B would then take the
+  // data-in pipe first, so a read B goes in only once A has its READ READY.
+  owner_command(owner_tag_a, opcode, LBA_A, 16);
+  if (write) begin
+    #(2000.0);
+    owner_command(owner_tag_b, opcode, LBA_B, 4);
+  end
+
+  // READY IU of A, then some of its packets
+  start = $realtime;
+  while (!owner_ready_a && $realtime - start < 400000.0) owner_poll_status();
+  if (!owner_ready_a) error($sformatf("%s: no READY IU for tag %04x", part, owner_tag_a));
+  if (!write) begin
+    #(2000.0);
+    owner_command(owner_tag_b, opcode, LBA_B, 4);
+  end
+  while (owner_ready_a && done_a < packets && $realtime - start < 400000.0) begin
+    if (write) begin
+      u_ref.make_sector(LBA_A + done_a, seed_a, payload);
+      u_host.bulk_out(EP_DATA_OUT, payload, 0, 1, result);
+    end else begin
+      u_host.in_transaction(EP_DATA_IN, IN_NORMAL, result, payload);
+      if (result == R_ACK && !owner_device_sector(LBA_A + done_a, payload)) begin
+        error($sformatf("%s: packet %0d of tag %04x is not LBA %0d", part, done_a, owner_tag_a, LBA_A + done_a));
+      end
+    end
+    if (result == R_ACK || result == R_NYET) done_a++;
+  end
+  if (done_a != packets) error($sformatf("%s: tag %04x moved %0d packets before the hold", part, owner_tag_a, done_a));
+
+  // Nothing asked on EP1 while the check conditions and the abort go in
+  for (int i = 0; i < OWNER_TURS; i++) owner_command(OWNER_TUR_TAG + 16'(i), 8'h00, 0, 0);
+  #(60000.0);
+  owner_abort(OWNER_TM_TAG, owner_tag_a);
+  owner_aborted = 1'b1;
+  aborted_at = $realtime;
+  #(30000.0);
+  note($sformatf("%s: host asks on EP1 again", part));
+
+  // EP1 and the data pipe in turn. A's transfer ends at the Response IU, and B's starts after it once its READY
+  // IU has come.
+  start = $realtime;
+  missing = OWNER_TURS;
+  while (!(owner_response && owner_sense_b && missing == 0) && $realtime - start < 1.0e6) begin
+    owner_poll_status();
+    missing = 0;
+    foreach (owner_tur_seen[i]) if (owner_tur_seen[i] == 0) missing++;
+    if (owner_open_a && done_a < 16) begin
+      if (write) begin
+        u_ref.make_sector(LBA_A + done_a, seed_a, payload);
+        u_host.bulk_out(EP_DATA_OUT, payload, 0, 1, result);
+        if (result == R_ACK || result == R_NYET) begin
+          error($sformatf("%s: EP4 took packet %0d of aborted tag %04x %0.1f us after the abort", part, done_a,
+                          owner_tag_a, ($realtime - aborted_at) / 1000.0));
+          done_a++;
+        end
+      end else begin
+        u_host.in_transaction(EP_DATA_IN, IN_NORMAL, result, payload);
+        if (result == R_ACK) begin
+          longint foreign;
+          foreign = -1;
+          for (int s = 0; s < 4; s++) if (owner_device_sector(LBA_B + s, payload)) foreign = LBA_B + s;
+          if (foreign >= 0) begin
+            error($sformatf("%s: LBA %0d of tag %04x arrived in the transfer of aborted tag %04x", part, foreign,
+                            owner_tag_b, owner_tag_a));
+          end else if (!owner_device_sector(LBA_A + done_a, payload)) begin
+            error($sformatf("%s: packet %0d of aborted tag %04x is not LBA %0d", part, done_a, owner_tag_a,
+                            LBA_A + done_a));
+          end
+          done_a++;
+        end
+      end
+    end else if (!owner_open_a && owner_ready_b && !owner_sense_b && owner_done_b < 4) begin
+      if (write) begin
+        u_ref.make_sector(LBA_B + owner_done_b, seed_b, payload);
+        u_host.bulk_out(EP_DATA_OUT, payload, 0, 1, result);
+        if (result == R_ACK || result == R_NYET) begin
+          u_ref.store_sector(LBA_B + owner_done_b, payload, 0);
+          owner_done_b++;
+        end
+      end else begin
+        u_host.in_transaction(EP_DATA_IN, IN_NORMAL, result, payload);
+        if (result == R_ACK) begin
+          if (!owner_device_sector(LBA_B + owner_done_b, payload)) begin
+            error($sformatf("%s: packet %0d of tag %04x is not LBA %0d", part, owner_done_b, owner_tag_b,
+                            LBA_B + owner_done_b));
+          end
+          owner_done_b++;
+        end
+      end
+    end
+  end
+  note($sformatf("%s: EP1 in order:%s", part, owner_order));
+  if (!owner_response) error($sformatf("%s: no Response IU for the ABORT TASK of %04x", part, owner_tag_a));
+  if (!owner_sense_b) error($sformatf("%s: no Sense IU for tag %04x", part, owner_tag_b));
+  if (missing != 0) error($sformatf("%s: %0d TEST UNIT READY commands got no Sense IU", part, missing));
+endtask
+
+// ABORT TASK of the write that owns the data-out pipe after one to three of its packets, with a younger write
+// waiting for the pipe and 19 check conditions queued ahead of the Response IU. The host keeps the aborted write's
+// transfer open until that Response IU, so a WRITE READY before it would hand the aborted write's next packet to
+// the younger one. The read part does the same on the data-in pipe.
+task automatic case_abort_owner_order();
+  int errors_before;
+  connect(1);
+  wait_identification(0);
+  for (int round = 0; round < 6; round++) begin
+    errors_before = total_errors();
+    abort_owner_round(round < 3, round % 3 + 1, round);
+
+    // B's sectors read back after each write
+    if (round < 3) begin
+      uas_issue(80, 8'h28, 500, 4, 8'd0);
+      uas_run(1.0e6);
+      check_emmc_writes(500, 4);
+    end
+
+    // A failed round can leave tags live, so the transport is flushed before the next one
+    if (total_errors() != errors_before) begin
+      note("abort owner order: SET_INTERFACE after a failed round");
+      if (!uas_idle()) uas_reset_state();
+      connect(1);
+    end
   end
 endtask
