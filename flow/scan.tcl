@@ -26,6 +26,7 @@ set scan_placeholders {*scan*}
 set scan_band 60.0
 
 set lockup_latch sg13g2_dllrq_1
+set lockup_tie sg13g2_tiehi
 
 # Each chain ends in a buffer that drives its scan output placeholder net
 set scan_out_buffer sg13g2_buf_1

@@ -139,16 +139,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach member $members {
     lassign $member root band along inst inverted
     # A lock-up latch, open while the clock is low, where the chain passes to another tree. After a falling-edge
-    # flop the next one has half a shift cycle already.
+    # flop the next one has half a shift cycle already. Its reset is tied off: taken from the flop, it made the latch a
+    # register of the reset port, whose clock arrival is held to the mean, and the latch opens on the falling edge,
+    # which the clock pad passes 0.7 ns later than the rising one.
     if {$previous ne "" && $root ne $tree && !$previous_falling} {
       set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] "scan_lockup_$chain\_$lockups"]
       [$latch findITerm D] connect $from
       [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
-      [$latch findITerm RESET_B] connect [[$previous findITerm RESET_B] getNet]
+      set tie [odb::dbInst_create $block [$db findMaster $lockup_tie] "scan_lockup_$chain\_$lockups\_tie"]
+      set high [odb::dbNet_create $block "scan_lockup_$chain\_$lockups\_high"]
+      [$tie findITerm L_HI] connect $high
+      [$latch findITerm RESET_B] connect $high
       set from [odb::dbNet_create $block "scan_lockup_$chain\_$lockups\_q"]
       [$latch findITerm Q] connect $from
       $latch setLocation {*}[$inst getLocation]
       $latch setPlacementStatus PLACED
+      $tie setLocation {*}[$inst getLocation]
+      $tie setPlacementStatus PLACED
       incr lockups
     }
     [$inst findITerm SCD] connect $from
