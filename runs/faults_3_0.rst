@@ -131,3 +131,4 @@ What was not done
   more than about 12 ns, the case can pass without meeting the race.
 - An aborted task that owns a data pipe holds no READY IU back, and its Response IU can come after the next tag's
   READY IU while the immediate queue has lost its turn (*kourou-udc interface*, open points). No case shows it.
+  It is mended since, with a case (``runs/faults_3_0b.rst``).

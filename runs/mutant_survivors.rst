@@ -211,6 +211,10 @@ immediate answers, which the dropped IU hands to the tags. Seeing it needs a tag
 at the first status pick after the abort, and *kourou-udc interface* does not say whether that turn survives a
 SET_INTERFACE or a bus reset. No case was written.
 
+The whole run ``closure_3_0e`` on the sources that also mend a Bulk-Only EP2 halt and an aborted pipe owner's
+Response IU (``runs/faults_3_0b.rst``) drew the same sample, with the same three survivors, and 10 now stands at
+``rtl/task_table.sv:887`` (also in ``mutants_3_0d``). The readings below were not repeated on those sources.
+
 Mutant 10 keeps entry 5's failed write holding the next WRITE READY IU after the write is aborted. A write has at most
 one device task in flight, and its failed flag is set only by a completion, so a failed and aborted write has nothing
 in flight. It leaves the data-out pipe at the next packet boundary, its slots go back in one free operation, and the

@@ -84,3 +84,10 @@ views_3_0c,,views,,,,,,,make -k views THREADS=4 on the closure_3_0c build at 0ea
 returned_clock_3_0c,,report,,,,,,,make returned-clock THREADS=4 on the closure_3_0c build at 0ea946d; emmc_clk falling edge 2.25 to 2.26 ns slow and 1.03 ns fast; falling-capture hold slack 2.026 ns slow and 0.886 ns fast
 release_3_0,faults_3_0.rst,sign-off (release),0.109,0.000,0.073,,0,974785,signoff run --release -j 14 on the closure_3_0c build in a checkout of 0ea946d in 76 minutes; SIGNOFF PASS kourou_udc_125 31 passed; record 21 of 21; bench 17 of 17; gatesim 24 of 24; mutants 28 of 30 and 19 of 20 (survivors 10 24 95); faults 16 of 16
 ci_041a0c6,,CI,,,,,,,.ci/run on a clean clone of 041a0c6 with an empty HOME on an otherwise quiet machine; passed in 24 minutes 2 s; bench 17 of 17, coverage and mutants done 234 s, 306 s and 1249 s into the run; constraints in all four modes; placed core proven equal to its RTL; early sign-off; floorplan and scan targets met
+bench_3_0d,faults_3_0b.rst,bench,,,,,,,signoff run --only lock design bench coverage mutants -j 6 on e07f87c (the two cases merged); bench 17 of 17 with 628 s of runs; coverage passed; mutants stopped before their verdict
+mutants_3_0d,faults_3_0b.rst,mutants,,,,,,,signoff run --only mutants -j 6 on the RTL and testbench of 6bb72d5 beside other runs; 2 of 2 items in 3369 s; survivors 10 (now rtl/task_table.sv:887) 24 95
+closure_3_0d,faults_3_0b.rst,sign-off,,,,,,,make signoff SIGNOFF_ARGS=--record -j 14 in a clean clone of 6bb72d5; stopped after clocks failed 26 of 29: port_skew shift 1.6959 ns slow (at most 1.2) at scan_lockup_1_2/GATE_N 4.22 ns against the mean 2.524; a trial with the latch beside the flop before it read 4.116 ns and was dropped
+clocks_3_0e,faults_3_0b.rst,sign-off (clocks),,,,,,,signoff run --only parasitics clocks -j 4 on the closure_3_0e build (478c886) ahead of its whole run; clocks 29 of 29 with each lock-up latch's reset tied high
+returned_clock_3_0e,,report,,,,,,,make returned-clock THREADS=2 on the closure_3_0e build with the extraction of clocks_3_0e; emmc_clk falling edge 2.25 to 2.26 ns slow and 1.03 ns fast; falling-capture hold slack 0.992 ns slow and 0.418 ns fast
+views_3_0e,,views,,,,,,,make -k views THREADS=3 on the closure_3_0e build with the extraction of clocks_3_0e; GDS LEF SPEF (three corners) and Liberty (three corners 275 arc sets each) all read back with PASS
+closure_3_0e,faults_3_0b.rst,sign-off,0.225,0.000,0.058,,0,978432,make signoff SIGNOFF_ARGS=--record -j 14 in a clean clone of 478c886; SIGNOFF PASS kourou_udc_125 30 passed; bench 17 of 17 (708 s of runs); mutants 28 of 30 and 19 of 20 (survivors 10 24 95); coverage 96.1% lines 93.3% branches; gatesim 24 of 24; faults 16 of 16; power 43.78 mW; IR 0.178% and 0.127%; current density 30.6% of its limit; clock 2.511 ns and 0.504 ns; utilization 50.99%; 30 islands at 290.3 um
