@@ -31,8 +31,9 @@ set_input_delay -clock emmc_clk_return -min 0.0 [get_ports emmc_cmd]
 # Transfer into core_clk. A capture is taken into core_clk two core cycles, 16 ns, after the core edge that made its
 # emmc_clk edge, and only then (a testbench assertion proves it). The timer cannot trace the returned edge's lateness
 # through the pad, so the path from the capture register is bounded by what the 16 ns leave at the slow corner: the
-# divider and the pad out (4.9 ns), the pad in, clock multiplexer and falling-edge inverter (2.5 ns), about 1 ns of
-# capture clock tree, 0.6 ns of skew and the uncertainty, 9.3 ns in all. That leaves 6.7 ns, rounded down to 6 ns.
+# divider and the pad out (4.9 ns), then from the pin's real edge the pad in, clock multiplexer, falling-edge inverter
+# and capture clock tree (3.8 ns, make returned-clock), 0.6 ns of skew and the uncertainty, 9.6 ns in all. That
+# leaves 6.4 ns, rounded down to 6 ns.
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks emmc_clk_return] -to [get_clocks core_clk]
 # The capture holds its bit for 32 ns, until the same returned edge comes again, long after the transfer
 set_false_path -hold -from [get_clocks emmc_clk_return] -to [get_clocks core_clk]

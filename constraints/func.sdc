@@ -11,8 +11,9 @@ create_generated_clock -name emmc_clk -source [get_ports core_clk] -divide_by 4 
 
 # Returned eMMC clock, which clocks the eMMC input captures. It is created on the emmc_clk pad's own pin, where the
 # clock turns back into the chip, because the timer follows no clock out through a pad and back in at the same pin.
-# Its edges are the pin's edges, the reference of the eMMC input delays. The capture registers' clock multiplexer
-# passes it while test mode, EXTEST and CLAMP are off, as below.
+# Its edges are the pin's edges, the reference of the eMMC input delays, and once the tree is built each has the slew
+# with which the pad drives the pin (returned_edge.sdc, after the board load). The capture registers' clock
+# multiplexer passes it while test mode, EXTEST and CLAMP are off, as below.
 create_generated_clock -name emmc_clk_return -source [get_ports emmc_clk] -master_clock emmc_clk -divide_by 1 \
   [get_pins u_pads.u_pad_e09_emmc_clk/pad]
 
@@ -26,6 +27,7 @@ set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 source constraints/board.sdc
+source constraints/returned_edge.sdc
 
 # Test mode, scan enable and memory BIST stay off in functional use
 set_case_analysis 0 [get_ports scan_en]
