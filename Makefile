@@ -104,7 +104,8 @@ $(ECO_SPEF): $(FLOW_DIR)/6_final.odb signoff/kourou_udc_125.toml
 
 # Timing ECO on the routed chip: repair on sign-off's parasitics, the router again over the changed nets, fill cells
 eco: $(FLOW_DIR)/7_eco.odb
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb $(ECO_SPEF) flow/eco.tcl flow/scenes.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb $(ECO_SPEF) flow/eco.tcl flow/scenes.tcl flow/returned_edge.tcl $(FLOW_SCRIPTS) \
+  $(CONSTRAINTS)
 	$(PNR) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/7_eco.log
 
 # The chip that the own checks, the views and sign-off read
@@ -283,6 +284,7 @@ $(VIEW_SPEF_DIR)/%.spef:
 
 # One corner a session, in functional mode
 $(VIEWS_DIR)/kourou_udc_%.lib: $(VIEWS_DIR)/kourou_udc_%.spef $(LAYOUT).odb flow/timing_model.tcl flow/view_corner.tcl \
+  flow/returned_edge.tcl \
   $(CONSTRAINTS) $(MODEL_CONSTRAINTS)
 	mkdir -p $(VIEWS_DIR)/checks
 	VIEW_CORNER=$* VIEW_DB=$(LAYOUT).odb VIEW_SPEF=$< VIEW_LIBERTY=$@ THREADS=$(THREADS) \

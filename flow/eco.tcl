@@ -13,6 +13,14 @@ read_spef -name fast_wires $parasitics/fast_1p32V_m40C.spef
 set scene_spef(slow) slow_wires
 set scene_spef(fast) fast_wires
 source flow/scenes.tcl
+# The eMMC captures' hold at the returned clock's real edge, in the two modes that have that clock
+source flow/returned_edge.tcl
+foreach mode {func mbist} {
+  foreach corner {slow fast} {
+    set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
+    set_returned_edge [file rootname [file tail [lindex $libs 1]]] ${mode}_$corner
+  }
+}
 report_scenes
 
 # Pads' core-side data pins lie 40 um and more outside the rows, and a weak buffer there slows the whole pad: the

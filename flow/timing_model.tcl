@@ -8,6 +8,9 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 report_parasitic_annotation
+# The returned clock from the emmc_clk pad pin's real edge, so that its latency holds the pad's input buffer at it
+source flow/returned_edge.tcl
+set_returned_edge [returned_edge_library]
 
 # Returned clock's latency by edge of the emmc_clk pin
 set half_period [expr {[get_property [get_clocks emmc_clk_return] period] / 2.0}]
