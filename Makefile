@@ -228,20 +228,20 @@ pinout-check: $(PINOUT_INPUTS)
 	mkdir -p $(OWN_DIR)
 	$(PINOUT) --check doc/pinout.rst 2>&1 | tee $(OWN_DIR)/pinout_check.log
 
-# Supply current density of every grid segment and via from sign-off's IR run, against 60% of the LEF's DC limit at
-# 1.25 times the workload current; it reads the sign-off output, so it runs after the sign-off command
-# The returned eMMC clock's falling edge at the slow and fast corners, on sign-off's extraction: the emmc_clk pad's
-# edge rate and the falling captures' hold slack, which together bound the input buffer's delay that sign-off leaves out
+# The returned eMMC clock at each corner, on sign-off's extraction: the emmc_clk pad's edge at its pin against the
+# constraints' table, and the hold and setup slack of every eMMC capture at that edge, judged against 0
 .PHONY: returned-clock
 returned-clock:
 	mkdir -p $(OWN_DIR)
-	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	status=0; for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	  VIEW_CORNER=$$corner VIEW_DB=$(LAYOUT).odb VIEW_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef THREADS=$(THREADS) \
-	    $(PNR) scripts/returned_clock.tcl > $(OWN_DIR)/returned_clock_$$corner.log 2>&1 || exit 1; \
-	  grep -q '^RETURNED CLOCK' $(OWN_DIR)/returned_clock_$$corner.log || exit 1; \
-	  grep '^emmc_clk \|^RETURNED CLOCK' $(OWN_DIR)/returned_clock_$$corner.log; \
-	done
+	    OWN_OUT=$(OWN_DIR) $(PNR) scripts/returned_clock.tcl > $(OWN_DIR)/returned_clock_$$corner.log 2>&1 || status=1; \
+	  grep '^RETURNED CLOCK' $(OWN_DIR)/returned_clock_$$corner.log || status=1; \
+	  grep -q '^RETURNED CLOCK PASS' $(OWN_DIR)/returned_clock_$$corner.log || status=1; \
+	done; exit $$status
 
+# Supply current density of every grid segment and via from sign-off's IR run, against 60% of the LEF's DC limit at
+# 1.25 times the workload current; it reads the sign-off output, so it runs after the sign-off command
 .PHONY: current-density
 CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
   $(BOND_LEF) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
@@ -430,7 +430,8 @@ SIGNOFF_ARGS ?=
 signoff: $(LAYOUT).gds clock-check scan-check x-check netlist-bench bsdl-check pinout-check \
   utilization-check signal-layers check-islands
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; $(MAKE) current-density || status=1; \
-	  $(MAKE) power-integrity || status=1; exit $$status
+	  $(MAKE) power-integrity || status=1; \
+	  $(MAKE) returned-clock || status=1; exit $$status
 
 # The release bars on the same build, after make signoff
 .PHONY: release
