@@ -68,7 +68,9 @@ site as the output cell of earlier releases. Its input returns the clock as it s
 are captured on that returned clock, so the capture follows the pad's delay at every corner. The chip always drives
 the pin, and the board must never drive it. The 7 ns input budget counts from the clock at the chip's pin, so the
 round trip of the clock and data traces to the device comes out of it, and the pin's load must stay inside the 8 pF
-of the timing. The BSDL keeps ``emmc_clk`` an output with one output cell, as the boundary register neither samples the
+of the timing. The pad's input buffer is late by more as the pin's edge is slower, and the chip is timed at the edge
+that the pad gives 8 pF (3.19 ns rising and 3.02 ns falling at the slow corner, 10% to 90%): a heavier load on the
+pin delays the captures' clock and takes hold margin from the eMMC inputs. The BSDL keeps ``emmc_clk`` an output with one output cell, as the boundary register neither samples the
 pad's input nor turns its output off.
 
 Identification starts with CMD0, so a device that kept its power through a chip reset is returned to the idle state
@@ -493,16 +495,19 @@ change for the returned eMMC clock.
 
 A Liberty model can relate a check only to a clock input of the cell, and the timer follows no clock out through the
 ``emmc_clk`` pad and back in at the same pin. ``flow/timing_model.tcl`` therefore first times the chip with
-``func.sdc`` and measures two latencies for each edge of the ``emmc_clk`` pin: ``core_clk`` to the pin, and the pin
-to the capture flops. ``constraints/model.sdc`` then defines ``emmc_clk_return`` again, divided by 4 from
-``core_clk`` on the same pad pin, as an ideal clock whose latency is their sum. The checks of ``emmc_cmd`` and
-``emmc_dat`` come out against ``core_clk``, and the pin's own timing is the check less the forward delay that
-``emmc_clk``'s own arc gives. At the slow corner the sum is 8.50 to 9.48 ns for the rising edge and 8.98 to
-9.98 ns for the falling one (run ``views_3_0e``). ``model.sdc`` is read by this step alone and is not one of the modes.
+``func.sdc`` and measures two latencies for each edge of the ``emmc_clk`` pin: ``core_clk`` to the pin, and the pin to
+the capture flops, from the edge with which the pad drives the pin (``flow/returned_edge.tcl``).
+``constraints/model.sdc`` then defines ``emmc_clk_return`` again, divided by 4 from ``core_clk`` on the same pad pin,
+as an ideal clock whose latency is their sum. The checks of ``emmc_cmd`` and ``emmc_dat`` come out against
+``core_clk``, and the pin's own timing is the check less the forward delay that ``emmc_clk``'s own arc gives. At the
+slow corner the sum is 8.53 to 9.52 ns for the rising edge and 10.41 to 11.56 ns for the falling one, whose return
+path holds the pad's slower falling input (run ``views_3_0f``). ``model.sdc`` is read by this step alone and is not
+one of the modes.
 
 The slow model of run ``views_3_0c`` (``make views`` on the build of ``closure_3_0c``, release 3.0's earlier layout)
-against sign-off's timing of the same ports, in the same session, is given below. This comparison was not made again
-on the present layout, whose views (run ``views_3_0e``) passed the same read-back checks. The model's
+against sign-off's timing of the same ports, in the same session, is given below, with the returned clock's edge
+still ideal at the pin in both. This comparison was not made again on the present layout, whose views (run
+``views_3_0f``) passed the same read-back checks. The model's
 figures are looked up at the constraints' edges (3.5 ns for setup and clock-to-output, 0.5 ns for hold) and 8 pF.
 An eMMC check at the pin is the model's check less ``emmc_clk``'s forward delay (7.25 ns early, 8.08 ns late).
 
@@ -541,9 +546,9 @@ Some points matter when the views are used:
   ``core_clk``, because the returned clock's falling edge makes them. That edge follows a rising ``core_clk`` edge
   (16 ns after the one that makes the rising edge), so an integrator must read these checks against that rising
   edge. The model cannot carry the divide by 4 either, so every eMMC check needs the integrator's own multicycle.
-* The returned clock's latency is measured from an ideal edge at the ``emmc_clk`` pad pin, as sign-off times it,
-  although ``emmc_clk`` leaves that pin with a 2.4 ns edge into 8 pF at the slow corner. The input buffer's delay
-  at that edge is not in the model, nor in sign-off.
+* The returned clock's latency is measured from the ``emmc_clk`` pad pin's real edge into 8 pF, as sign-off times
+  it, so the model holds the pad's input buffer at that edge. A board with another load on the pin changes that
+  latency, and the model does not follow.
 * The model's constrained-pin tables end at 0.6 ns, so the 3.5 ns board edges of the constraints lie outside them.
 
 Figures that rest on SRAM models

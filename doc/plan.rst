@@ -160,15 +160,22 @@ clock's path and more.
 
 The timer follows no clock out through a pad and back in at the same pin, so ``emmc_clk_return`` is created on the
 ``emmc_clk`` pad's pin with the forwarded clock as its master. Its edges are the pin's edges, which the input delays
-count from. The same gap means that the timer does not know how late the returned edge comes against ``core_clk``,
-so the transfer into ``core_clk`` is bounded instead of being timed by the clocks' phase.
+count from. A clock that starts at a pin has an ideal edge there, but the pad drives the pin into the board's 8 pF
+with a slow one, and the pad's input buffer is late by more as the edge is slower: at the slow corner its falling
+delay is 2.23 ns at the pin's 3.01 ns edge, against 0.68 ns at the first edge of its table. Once the tree is built the
+constraints therefore give the returned clock, by pad Liberty, the pad's own slew at the pin, rounded up to 0.01 ns
+(3.19 ns rising and 3.02 ns falling at the slow corner, 2.08 and 1.93 ns typical, 1.48 and 1.38 ns fast), and
+``make returned-clock`` holds that table to the layout's slews. The same gap means that the timer does not know how
+late the returned edge comes against ``core_clk``, so the transfer into ``core_clk`` is bounded instead of being timed
+by the clocks' phase.
 
 The transfer takes a capture into ``core_clk`` (``dat_in_q``, ``cmd_in_q``) in the core cycle that ends two core cycles,
 16 ns, after the core edge that made the capturing ``emmc_clk`` edge, and only then. The assertions
 ``transfer_two_after_edge`` and ``transfer_from_edge`` prove the cycle and the choice of capture register. Counted from
-that core edge, the latest capture changes at the slow corner after 4.92 ns of forwarded path, 2.51 ns of returned path
-and about 1 ns of capture tree, and its path to the core register must then meet setup within what the 16 ns leave,
-with 0.6 ns of skew and 0.26 ns of uncertainty: 16 - 9.3 = 6.7 ns, bounded at 6.0 ns in the constraints. The next
+that core edge, the latest capture changes at the slow corner after 4.92 ns of forwarded path and 3.75 ns of returned
+path from the pin's real edge through the capture tree (run ``returned_clock_3_0f``), and its path to the core
+register must then meet setup within what the 16 ns leave, with 0.6 ns of skew and 0.26 ns of uncertainty:
+16 - 9.5 = 6.5 ns, bounded at 6.0 ns in the constraints. The next
 change of the same capture comes 32 ns after its edge, 16 ns after the transfer, so hold at the fast corner has about
 16 ns plus the returned edge's lateness (2.1 to 3 ns), and the constraints leave it unchecked.
 
@@ -176,6 +183,8 @@ Because the capture and the transfer take one or two eMMC half periods longer th
 ``core_clk``, a receiver that starts listening right after the host's own last bit first sees that bit again. The
 CMD receiver therefore never takes the first sample after a command as a start bit, and waits one sample longer for
 its time-out at the fast rate, and the CRC status of a write skips one sample in DDR and two in SDR.
+
+The margins of the placed design in run ``emmc_3_0``, with the returned clock's edge still ideal at the pin:
 
 =============================================  ============================  ============  ============
 check                                          worst end                     slow (ns)     fast (ns)
@@ -187,6 +196,14 @@ input hold, returned clock ideal at the pin    ``falling_capture_dat[4]``    +0.
 input hold, returned path before tree, repair  ``falling_capture_dat[4]``    -1.981        -0.747
 transfer, against the 6.0 ns bound             ``cmd_in_q``                  +4.196        +5.253
 =============================================  ============================  ============  ============
+
+At the pin's real edge the falling-edge captures' clock comes later by the pad's slower input, and their hold on the
+layout signed off before that edge was timed, that of ``closure_3_0e``, was -0.601 ns (slow) and -0.327 ns (fast).
+The timing ECO repairs it at that edge. On the signed-off layout of ``closure_3_0f`` the captures' hold is +1.919 ns
+(slow) and +0.669 ns (fast) for the falling-edge registers and +0.384 and +0.128 ns for the rising-edge ones, and their
+setup +1.266 and +4.203 ns, and +0.499 and +3.819 ns (run ``returned_clock_3_0f``). The hold buffers sit ahead of
+the point where a bit's rising and falling captures part, so the rising captures' setup pays for the falling ones'
+hold.
 
 In scan mode and while the TAP drives the pads (EXTEST, CLAMP) the ``emmc_clk`` pin is driven by a scan register or
 the boundary register and returns no clock, so ``u_return_mux`` gives the capture registers ``core_clk``, as the PHY

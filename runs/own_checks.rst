@@ -49,6 +49,17 @@ own_views_spef             ``views``               pass     2 s       each corne
                                                                       unannotated, all on bond-pad nets
 =========================  ======================  =======  ========  ======================================  ==============
 
+Returned eMMC clock
+-------------------
+
+``make returned-clock`` (``scripts/returned_clock.tcl``) runs after the sign-off command, on its extraction, at the
+slow, typical and fast corners. It reads the ``emmc_clk`` pad's slew at its own pin from the pad's Liberty at the
+extracted load, and fails when the constraints' table of that edge (``constraints/returned_edge.sdc``) is below it or
+more than 0.01 ns above it. It then sets that slew on the pin and times every capture on the returned clock, the
+eight falling-edge and nine rising-edge registers apart, and fails on any hold or setup slack below 0. On the layout
+of run ``closure_3_0f`` it passed at all three corners (run ``returned_clock_3_0f``, figures in
+``runs/returned_edge_3_0f.rst``).
+
 Scan shift
 ----------
 
@@ -346,6 +357,13 @@ own_views_lef_outline          ``SIZE 2600 BY 2500`` and ``jtag_tdo`` taken out 
                                in a copy of the LEF
 own_views_liberty_direction    ``utmi_reset`` made an input in a copy of the      one fault, ``LIBERTY CHECK FAIL``
                                slow model
+own_returned_clock_old        the layout of ``closure_3_0e``, whose captures     falling-capture hold -0.590,
+                               were repaired before the pin's real edge was       -0.441 and -0.324 ns, ``RETURNED
+                               timed                                              CLOCK MISS`` at each corner, exit
+                                                                                  1 from make
+own_returned_clock_table       the fast falling edge given as 1.03 ns in a copy   ``the constraints' fall edge 1.03
+                               of ``constraints/returned_edge.sdc``               ns is not the pad's 1.373 ns
+                                                                                  rounded up``, exit 1
 own_views_gds_fill             ``7_eco_merged.gds``, before fill                  no fill, ``GDS CHECK FAIL``
 own_views_gds_top              ``sealring.gds``                                   top cell ``sealring_top``,
                                                                                   ``GDS CHECK FAIL``

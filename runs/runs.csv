@@ -83,7 +83,7 @@ ci_ebbe730,,CI,,,,,,,.ci/run on a clean clone of ebbe730 with an empty HOME besi
 views_3_0c,,views,,,,,,,make -k views THREADS=4 on the closure_3_0c build at 0ea946d; GDS LEF SPEF (three corners) and Liberty (three corners 275 arc sets each) all read back with PASS
 returned_clock_3_0c,,report,,,,,,,make returned-clock THREADS=4 on the closure_3_0c build at 0ea946d; emmc_clk falling edge 2.25 to 2.26 ns slow and 1.03 ns fast; falling-capture hold slack 2.026 ns slow and 0.886 ns fast
 release_3_0,faults_3_0.rst,sign-off (release),0.109,0.000,0.073,,0,974785,signoff run --release -j 14 on the closure_3_0c build in a checkout of 0ea946d in 76 minutes; SIGNOFF PASS kourou_udc_125 31 passed; record 21 of 21; bench 17 of 17; gatesim 24 of 24; mutants 28 of 30 and 19 of 20 (survivors 10 24 95); faults 16 of 16
-ci_041a0c6,,CI,,,,,,,.ci/run on a clean clone of 041a0c6 with an empty HOME on an otherwise quiet machine; passed in 24 minutes 2 s; bench 17 of 17, coverage and mutants done 234 s, 306 s and 1249 s into the run; constraints in all four modes; placed core proven equal to its RTL; early sign-off; floorplan and scan targets met
+ci_041a0c6,,CI,,,,,,,".ci/run on a clean clone of 041a0c6 with an empty HOME on an otherwise quiet machine; passed in 24 minutes 2 s; bench 17 of 17, coverage and mutants done 234 s, 306 s and 1249 s into the run; constraints in all four modes; placed core proven equal to its RTL; early sign-off; floorplan and scan targets met"
 bench_3_0d,faults_3_0b.rst,bench,,,,,,,signoff run --only lock design bench coverage mutants -j 6 on e07f87c (the two cases merged); bench 17 of 17 with 628 s of runs; coverage passed; mutants stopped before their verdict
 mutants_3_0d,faults_3_0b.rst,mutants,,,,,,,signoff run --only mutants -j 6 on the RTL and testbench of 6bb72d5 beside other runs; 2 of 2 items in 3369 s; survivors 10 (now rtl/task_table.sv:887) 24 95
 closure_3_0d,faults_3_0b.rst,sign-off,,,,,,,make signoff SIGNOFF_ARGS=--record -j 14 in a clean clone of 6bb72d5; stopped after clocks failed 26 of 29: port_skew shift 1.6959 ns slow (at most 1.2) at scan_lockup_1_2/GATE_N 4.22 ns against the mean 2.524; a trial with the latch beside the flop before it read 4.116 ns and was dropped
@@ -91,3 +91,10 @@ clocks_3_0e,faults_3_0b.rst,sign-off (clocks),,,,,,,signoff run --only parasitic
 returned_clock_3_0e,,report,,,,,,,make returned-clock THREADS=2 on the closure_3_0e build with the extraction of clocks_3_0e; emmc_clk falling edge 2.25 to 2.26 ns slow and 1.03 ns fast; falling-capture hold slack 0.992 ns slow and 0.418 ns fast
 views_3_0e,,views,,,,,,,make -k views THREADS=3 on the closure_3_0e build with the extraction of clocks_3_0e; GDS LEF SPEF (three corners) and Liberty (three corners 275 arc sets each) all read back with PASS
 closure_3_0e,faults_3_0b.rst,sign-off,0.225,0.000,0.058,,0,978432,make signoff SIGNOFF_ARGS=--record -j 14 in a clean clone of 478c886; SIGNOFF PASS kourou_udc_125 30 passed; bench 17 of 17 (708 s of runs); mutants 28 of 30 and 19 of 20 (survivors 10 24 95); coverage 96.1% lines 93.3% branches; gatesim 24 of 24; faults 16 of 16; power 43.78 mW; IR 0.178% and 0.127%; current density 30.6% of its limit; clock 2.511 ns and 0.504 ns; utilization 50.99%; 30 islands at 290.3 um
+returned_clock_3_0f_before,returned_edge_3_0f.rst,report,,,-0.590,,,,make returned-clock SIGNOFF_OUT=build/so_clocks THREADS=4 on the closure_3_0e build (478c886 layout) with the constraints of 949e680; pad slew at the pin 3.185/3.011 ns slow 2.080/1.924 typ 1.473/1.373 fast (rise/fall); falling-capture hold -0.590 slow -0.441 typ -0.324 fast; RETURNED CLOCK MISS at every corner
+slack_3_0e_edge,returned_edge_3_0f.rst,sign-off (slack),0.225,,-0.601,,,,signoff run --only parasitics slack -j 6 -D layout=7_eco on the closure_3_0e build with the new constraints; slack 78 of 84; hold/func and hold/mbist fail at every corner at emmc_dat[7] to falling_capture_dat[7] (-0.601 slow -0.447 typ -0.327 fast)
+eco_edge_probe,returned_edge_3_0f.rst,ECO,0.213,0.000,0.058,,0,,flow/eco.tcl of 4984104 on the 6_final of closure_3_0e in its own folder; func_slow hold -0.590 and func_fast -0.345 before the repair; 291 hold buffers; router 0 violations; 7_eco.def byte-identical to that of closure_3_0f
+slack_3_0f_eco,returned_edge_3_0f.rst,sign-off (timing),0.225,,0.058,,,,signoff run --only parasitics slack clocks electrical sdc constrained exceptions -j 8 on eco_edge_probe; 7 of 7 checks passed; clock_transition of emmc_clk_return 3.19/3.02 slow 2.08/1.93 typ 1.48/1.38 fast in the effective constraints
+closure_3_0f,returned_edge_3_0f.rst,sign-off,0.225,0.000,0.058,,0,979079,make signoff SIGNOFF_ARGS=--record -j 14 in a clean clone of 949e680; SIGNOFF PASS kourou_udc_125 30 passed; synthesis and 6_final byte-identical to closure_3_0e; bench 17 of 17 (684 s of runs); mutants 28 of 30 and 19 of 20 (survivors 10 24 95); coverage 96.1% lines 93.3% branches; gatesim 24 of 24; faults 16 of 16; power 43.79 mW; IR 0.178% and 0.127%; current density 30.6% of its limit; clock 2.511 ns and 0.504 ns; utilization 51.01%; 30 islands at 290.3 um
+returned_clock_3_0f,returned_edge_3_0f.rst,report,,,0.669,,,,make returned-clock in make signoff of closure_3_0f on its extraction; PASS at slow typ fast; falling-capture hold +1.919 +1.087 +0.669 and setup +1.266 +3.115 +4.203; rising-capture hold +0.384 +0.228 +0.128 and setup +0.499 +2.590 +3.819; return path to the falling captures 3.747 ns slow
+views_3_0f,,views,,,,,,,make -k views THREADS=3 on eco_edge_probe (byte-identical to the 7_eco.def of closure_3_0f) with the extraction of slack_3_0f_eco and the GDS of closure_3_0f; GDS LEF SPEF (three corners) and Liberty (three corners 275 arc sets each) all read back with PASS; slow return latency sums rise 8.53 to 9.52 ns fall 10.41 to 11.56 ns
