@@ -53,7 +53,7 @@ because their records were committed after them: at ``67762b0`` ``runs/signoff.c
      - ``949e680``
      - ``039f14d``
      - ``signoff/kourou_udc_125.toml``
-     - ``SIGNOFF PASS kourou_udc_125: 30 passed`` (run ``closure_3_0f``); no release run
+     - ``SIGNOFF PASS kourou_udc_125: 30 passed`` (run ``closure_3_0f``); release run 31 passed (run ``release_3_0f``)
      - ``build/flow/7_eco``, 44B55FFDh
 
 Release 3.0 is built by ``make signoff`` at ``949e680`` or at a later commit of main that leaves the RTL, the

@@ -98,3 +98,4 @@ slack_3_0f_eco,returned_edge_3_0f.rst,sign-off (timing),0.225,,0.058,,,,signoff 
 closure_3_0f,returned_edge_3_0f.rst,sign-off,0.225,0.000,0.058,,0,979079,make signoff SIGNOFF_ARGS=--record -j 14 in a clean clone of 949e680; SIGNOFF PASS kourou_udc_125 30 passed; synthesis and 6_final byte-identical to closure_3_0e; bench 17 of 17 (684 s of runs); mutants 28 of 30 and 19 of 20 (survivors 10 24 95); coverage 96.1% lines 93.3% branches; gatesim 24 of 24; faults 16 of 16; power 43.79 mW; IR 0.178% and 0.127%; current density 30.6% of its limit; clock 2.511 ns and 0.504 ns; utilization 51.01%; 30 islands at 290.3 um
 returned_clock_3_0f,returned_edge_3_0f.rst,report,,,0.669,,,,make returned-clock in make signoff of closure_3_0f on its extraction; PASS at slow typ fast; falling-capture hold +1.919 +1.087 +0.669 and setup +1.266 +3.115 +4.203; rising-capture hold +0.384 +0.228 +0.128 and setup +0.499 +2.590 +3.819; return path to the falling captures 3.747 ns slow
 views_3_0f,,views,,,,,,,make -k views THREADS=3 on eco_edge_probe (byte-identical to the 7_eco.def of closure_3_0f) with the extraction of slack_3_0f_eco and the GDS of closure_3_0f; GDS LEF SPEF (three corners) and Liberty (three corners 275 arc sets each) all read back with PASS; slow return latency sums rise 8.53 to 9.52 ns fall 10.41 to 11.56 ns
+release_3_0f,returned_edge_3_0f.rst,release,,,,,,,make release RELEASE_ARGS=-j 14 on the build of closure_3_0f in its clone at 039f14d; SIGNOFF PASS kourou_udc_125 31 passed (record compared); faults 16 of 16; mutants 2 of 2
