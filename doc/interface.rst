@@ -838,7 +838,7 @@ CMD13    queue status (SQS)            00018000h. The response argument is the q
 CMD46    execute a read task           bits 20:16 task ID, other bits 0                            R1
 CMD47    execute a write task          bits 20:16 task ID, other bits 0                            R1
 CMD48    discard                       bits 20:16 task ID, bits 3:0 = 2 (one task) or 1 (whole     R1b
-                                       queue, task ID 0)
+                                       queue, task ID 0), other bits 0
 CMD12    stop a transfer               00010000h                                                   R1b
 =======  ============================  ==========================================================  ========
 
