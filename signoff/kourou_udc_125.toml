@@ -226,6 +226,15 @@ fails = "bench"
 patch = "tests/faults/status_any_bit.patch"
 fails = "bench"
 
+# A task discard's argument and the device's GET_STATUS, both seen at the pins
+[[fault]]
+patch = "tests/faults/discard_argument_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/device_status_stall.patch"
+fails = "bench"
+
 # Own checks on the routed chip, each on a bad input planted in the copy. The commands pass make -o for the routed
 # database, because its rule reaches back to this file and to the timing ECO, which must never run in a copy.
 [[fault]]
