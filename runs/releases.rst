@@ -50,21 +50,22 @@ because their records were committed after them: at ``67762b0`` ``runs/signoff.c
      - ``SIGNOFF PASS kourou_udc_eco2``, 31 passed (run ``closure_2_1b``); release run 32 passed (run ``release_2_1``)
      - ``build/eco/8_eco``, 34B55FFDh
    * - 3.0
-     - ``949e680``
+     - ``95938b5``
      - ``039f14d``
      - ``signoff/kourou_udc_125.toml``
-     - ``SIGNOFF PASS kourou_udc_125: 30 passed`` (run ``closure_3_0f``); release run 31 passed (run ``release_3_0f``)
+     - ``SIGNOFF PASS kourou_udc_125: 30 passed`` (run ``closure_3_0g``); release run 31 passed (run ``release_3_0g``)
      - ``build/flow/7_eco``, 44B55FFDh
 
-Release 3.0 is built by ``make signoff`` at ``949e680`` or at a later commit of main that leaves the RTL, the
-testbench, the modes' constraints and the layout's scripts as they are there, as main does at the record commit
-``039f14d`` (the later commits change records and documents). At ``949e680`` ``runs/signoff.csv`` still holds the
-row of the layout before, so the run there needs ``--record``, as ``closure_3_0f`` had, and its record check is then
-not applicable; from ``039f14d`` on it compares the new row. The layout of ``closure_3_0e`` (``478c886``, record
-``52d124b``) is superseded: its eMMC captures miss hold at the returned clock's real edge
-(``runs/returned_edge_3_0f.rst``). Release 3.0's first layout, built from ``19e0f44`` and signed off in
-``closure_3_0c`` with its release run ``release_3_0`` (record ``0ea946d``), is superseded too: two faults of its RTL
-are mended since (``runs/faults_3_0b.rst``).
+Release 3.0 is built by ``make signoff`` at ``95938b5`` or at a later commit of main that leaves the RTL, the
+testbench, the sign-off configuration, the modes' constraints and the layout's scripts as they are there (the later
+commits change records and documents). ``95938b5`` adds two checks to the testbench and two faults to the sign-off
+configuration (``runs/pin_checks_3_0g.rst``), and leaves the RTL, the constraints and the layout's scripts as they
+were at ``949e680``. The layout that ``closure_3_0g`` built there (run with ``--record``) gave the 19 recorded figures
+of ``closure_3_0f`` to the last digit, so ``runs/signoff.csv`` keeps the row of the record commit ``039f14d``. The
+layout of ``closure_3_0e`` (``478c886``, record ``52d124b``) is superseded: its eMMC captures miss hold at the
+returned clock's real edge (``runs/returned_edge_3_0f.rst``). Release 3.0's first layout, built from ``19e0f44`` and
+signed off in ``closure_3_0c`` with its release run ``release_3_0`` (record ``0ea946d``), is superseded too: two
+faults of its RTL are mended since (``runs/faults_3_0b.rst``).
 
 At ``e6895f3`` ``make signoff`` builds release 1.0 and signs it off. At ``67762b0`` it rebuilds release 1.0, checks it
 against the checksums of its signed-off build, makes release 1.1 from it by the functional ECO and signs that off

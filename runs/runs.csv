@@ -99,3 +99,11 @@ closure_3_0f,returned_edge_3_0f.rst,sign-off,0.225,0.000,0.058,,0,979079,make si
 returned_clock_3_0f,returned_edge_3_0f.rst,report,,,0.669,,,,make returned-clock in make signoff of closure_3_0f on its extraction; PASS at slow typ fast; falling-capture hold +1.919 +1.087 +0.669 and setup +1.266 +3.115 +4.203; rising-capture hold +0.384 +0.228 +0.128 and setup +0.499 +2.590 +3.819; return path to the falling captures 3.747 ns slow
 views_3_0f,,views,,,,,,,make -k views THREADS=3 on eco_edge_probe (byte-identical to the 7_eco.def of closure_3_0f) with the extraction of slack_3_0f_eco and the GDS of closure_3_0f; GDS LEF SPEF (three corners) and Liberty (three corners 275 arc sets each) all read back with PASS; slow return latency sums rise 8.53 to 9.52 ns fall 10.41 to 11.56 ns
 release_3_0f,returned_edge_3_0f.rst,release,,,,,,,make release RELEASE_ARGS=-j 14 on the build of closure_3_0f in its clone at 039f14d; SIGNOFF PASS kourou_udc_125 31 passed (record compared); faults 16 of 16; mutants 2 of 2
+pin_faults_before,pin_checks_3_0g.rst,bench,,,,,,,make bench-period PERIOD_NS=8.0 on RTL copies of 36e622b with its testbench; CMD48 discard with bit 21 set: emmcerr errors uas PASS; GET_STATUS of the device answered with STALL: enum PASS
+pin_faults_after,pin_checks_3_0g.rst,bench,,,,,,,make bench-period PERIOD_NS=8.0 on the same RTL copies with the testbench of 796338e; CMD48 bit 21: emmcerr FAIL (9 errors; CMD48 argument 00210002) errors and uas PASS; GET_STATUS STALL: enum FAIL (result 2 and 0 bytes)
+argument_plants,pin_checks_3_0g.rst,bench,,,,,,,make bench-period PERIOD_NS=8.0 on six RTL copies of 796338e each with one bad queue-command argument; CMD44 bit 31 CMD44 count 9 CMD47 bit 0 and CMD13 bit 1 fail workload; CMD12 bit 2 fails errors and emmcerr and passes resets and longread; whole-queue CMD48 of task 1 fails resets
+bench_3_0g_simulator,pin_checks_3_0g.rst,bench,,,,,,,make bench-period PERIOD_NS=8.0 on 796338e; 12 of 12 runs PASS
+ci_36e622b,,CI,,,,,,,.ci/run on a clean checkout of 36e622b as the CI service ran it; passed in 2264 s
+closure_3_0g,pin_checks_3_0g.rst,sign-off,0.225,0.000,0.058,,0,979079,make signoff SIGNOFF_ARGS=--record -j 14 in a clean clone of 95938b5; SIGNOFF PASS kourou_udc_125 30 passed; the 19 recorded figures equal those of closure_3_0f; bench 17 of 17 (452 s of runs); mutants 28 of 30 and 19 of 20 (survivors 10 24 95); coverage 96.3% lines 93.4% branches; gatesim 24 of 24; faults 18 of 18 (discard_argument_bit caught by emmcerr with 9 errors; device_status_stall caught by enum with 1 error); power 43.79 mW; IR 0.178% and 0.127%; current density 30.6% of its limit; clock 2.511 ns and 0.504 ns; utilization 51.01%; 30 islands at 290.3 um
+returned_clock_3_0g,pin_checks_3_0g.rst,report,,,0.669,,,,make returned-clock in make signoff of closure_3_0g on its extraction; PASS at slow typ fast with the figures of returned_clock_3_0f (falling-capture hold +1.919 +1.087 +0.669; rising-capture setup +0.499 +2.590 +3.819)
+release_3_0g,pin_checks_3_0g.rst,release,,,,,,,make release RELEASE_ARGS=-j 14 on the build of closure_3_0g in its clone at 95938b5; SIGNOFF PASS kourou_udc_125 31 passed; record 21 of 21 compared; faults 18 of 18; mutants 2 of 2 (survivors 10 24 95); bench 17 of 17
