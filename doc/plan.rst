@@ -380,7 +380,9 @@ Slots and pipes
 3. The data-in pipe has one owner at a time. READ READY is formed only while the pipe has no owner, the entry takes
    the pipe when its READ READY is picked, and it lets go when its last sector is handed to the USB side, before that
    sector's ACK. The next READ READY can therefore be formed while the owner's last packet waits for the host, and it
-   can reach the host before the owner's Sense IU.
+   can reach the host before the owner's Sense IU. The sequencer sends a data-in sector only for the owner whose READ
+   READY the host has ACKed, and it drops that record when the entry leaves the pipe, with or without its last sector,
+   because a failed owner's entry can be given to the next read before that read's READ READY has gone out.
    A failed entry that had its READ READY keeps the next READ READY back until its own Sense IU is taken, and a
    failed write that had its WRITE READY and still had device tasks to issue does the same for WRITE READY. The host
    queues each pipe's transfers in READY order and the failed transfer stays open until its CHECK CONDITION, so a
