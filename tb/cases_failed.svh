@@ -6,6 +6,7 @@ task automatic cases_failed(input string name, output logic known);
     "failed_order": case_failed_order();
     "abort_dout_late": case_abort_dout_late();
     "abort_owner_order": case_abort_owner_order();
+    "failed_entry_reuse": case_failed_entry_reuse();
     default: known = 1'b0;
   endcase
 endtask
@@ -380,4 +381,153 @@ task automatic case_abort_owner_order();
       connect(1);
     end
   end
+endtask
+
+// Tag first fails in its device task that holds LBA lba + good, after its READY IU has been ACKed. The schedule runs
+// until first has its CHECK CONDITION and nothing is live.
+task automatic reuse_failing(input string part, input logic write, input int first, input longint unsigned lba,
+                             input int blocks, input int good);
+  realtime start;
+  logic    hit;
+  if (write) begin
+    u_emmc.bad_write_lba = lba + good;
+    uas_fail_asc[first] = 8'h0c;
+  end else begin
+    u_emmc.bad_read_lba = lba + good;
+    uas_fail_asc[first] = 8'h11;
+  end
+  uas_issue(first, write ? 8'h2a : 8'h28, lba, blocks, 8'd0);
+  uas_take_requests();
+  start = $realtime;
+  uas_engine_on = 1'b1;
+  while (!uas_idle() && $realtime - start < 400000.0) #(100.0);
+  uas_stop_engine();
+
+  hit = write ? u_emmc.bad_write_lba == -1 : u_emmc.bad_read_lba == -1;
+  u_emmc.bad_read_lba = -1;
+  u_emmc.bad_write_lba = -1;
+  if (!hit) error($sformatf("%s: LBA %0d of tag %0d never met its fault on the eMMC bus", part, lba + good, first));
+  if (uas_active[first]) begin
+    error($sformatf("%s: no Sense IU for failed tag %0d after %0d of %0d bytes", part, first, uas_done[first],
+                    blocks * 512));
+  end else if (!uas_ready[first]) begin
+    error($sformatf("%s: tag %0d failed before its %s, so its entry was freed without one", part, first,
+                    write ? "WRITE READY" : "READ READY"));
+  end else begin
+    note($sformatf("%s: tag %0d failed after %0d bytes", part, first, uas_done[first]));
+  end
+endtask
+
+// Tag next takes the lowest free entry, the one that the failed tag left. Its READY IU must come before any of its
+// data, then all its sectors and its Sense IU with GOOD. With probe set the host also asks on EP3 before the READ
+// READY.
+task automatic reuse_next(input string part, input logic write, input int next, input longint unsigned lba,
+                          input int blocks, input logic probe);
+  realtime start;
+  int      model_errors;
+  int      data_errors;
+  logic    data_end;
+  int      errors_before;
+  uas_issue(next, write ? 8'h2a : 8'h28, lba, blocks, 8'd0);
+  uas_take_requests();
+  start = $realtime;
+  while (uas_command_queue.size() > 0 && $realtime - start < 20000.0) uas_send_command();
+  if (uas_command_queue.size() > 0) error($sformatf("%s: Command IU of tag %0d not taken", part, next));
+
+  // Data errors are counted apart from the Sense IU's
+  model_errors = u_ref.errors;
+  data_errors = 0;
+  data_end = 1'b0;
+  uas_data_in_probe = probe;
+  uas_engine_on = 1'b1;
+  while (uas_active[next] && $realtime - start < 250000.0) begin
+    #(100.0);
+    if (!data_end && uas_done[next] >= blocks * 512) begin
+      data_end = 1'b1;
+      data_errors = u_ref.errors - model_errors;
+    end
+  end
+  uas_stop_engine();
+  uas_data_in_probe = 1'b0;
+  if (!data_end) data_errors = u_ref.errors - model_errors;
+
+  if (uas_early[next]) begin
+    error($sformatf("%s: a sector of tag %0d came on EP3 before its READ READY", part, next));
+  end else if (!uas_ready[next]) begin
+    error($sformatf("%s: no %s for tag %0d in %0.0f us", part, write ? "WRITE READY" : "READ READY", next,
+                    ($realtime - start) / 1000.0));
+  end else if (uas_active[next]) begin
+    error($sformatf("%s: no Sense IU for tag %0d after %0d of %0d bytes", part, next, uas_done[next], blocks * 512));
+  end
+  if (data_errors != 0) error($sformatf("%s: wrong data for tag %0d", part, next));
+  if (u_ref.errors - model_errors > data_errors) error($sformatf("%s: wrong Sense IU for tag %0d", part, next));
+  if (write) begin
+    errors_before = errors;
+    check_emmc_writes(lba, blocks);
+    if (errors != errors_before) error($sformatf("%s: sectors of tag %0d are wrong in the eMMC device", part, next));
+  end
+endtask
+
+// One round of failed_entry_reuse on tags 102 + 4 * round and the next one, from LBA 3400 + 32 * round. A command
+// comes delay_ns after the failed one's CHECK CONDITION, with nothing live.
+task automatic reuse_round(input int round, input logic write, input int blocks, input int good,
+                           input realtime delay_ns, input int next_blocks, input logic owner_first, input logic probe);
+  int              first;
+  int              next;
+  longint unsigned lba;
+  realtime         start;
+  string           part;
+  int              errors_before;
+  first = 102 + 4 * round;
+  next = first + 1;
+  lba = 3400 + 32 * round;
+  part = $sformatf("entry reuse round %0d", round + 1);
+  note($sformatf("%s: %s of %0d blocks failing at block %0d%s, the next of %0d block%s %0.0f us later", part,
+                 write ? "write" : "read", blocks, good, owner_first ? " after another owner" : "", next_blocks,
+                 next_blocks == 1 ? "" : "s", delay_ns / 1000.0));
+  errors_before = total_errors();
+
+  // Nothing outstanding, so the entries are known
+  uas_run(400000.0);
+
+  // A 1-block read takes entry 0 and a 4-block read entry 1. The failing read is sent once the first has its Sense
+  // IU and the second its READ READY, so it gets entry 0 and is not the first owner of the data-in pipe.
+  if (owner_first) begin
+    uas_issue(first - 2, 8'h28, lba + 24, 1, 8'd0);
+    uas_issue(first - 1, 8'h28, lba + 26, 4, 8'd0);
+    uas_take_requests();
+    start = $realtime;
+    uas_engine_on = 1'b1;
+    while ((uas_active[first - 2] || !uas_ready[first - 1]) && $realtime - start < 200000.0) #(100.0);
+    uas_stop_engine();
+    if (!uas_ready[first - 1]) error($sformatf("%s: no READ READY for tag %0d", part, first - 1));
+  end
+
+  reuse_failing(part, write, first, lba, blocks, good);
+  #(delay_ns);
+  reuse_next(part, write, next, lba + 16, next_blocks, probe);
+
+  // A failed round can leave a tag live or a packet on the transmit path, so the transport is flushed
+  if (total_errors() != errors_before) begin
+    note($sformatf("%s: SET_INTERFACE after a failed round", part));
+    uas_reset_state();
+    connect(1);
+  end
+endtask
+
+// A command that fails in a later device task after its READY IU, and then, with nothing live, one of the same
+// direction that takes its task entry 0 to 20 us after the CHECK CONDITION. The new command must get its own READY
+// IU ahead of its data. Round 4 has another read own the data-in pipe before the failing one, and round 5 is a write.
+task automatic case_failed_entry_reuse();
+  connect(1);
+  wait_identification(0);
+
+  // The run's planted read CRC fault belongs to its first read, so a case run alone drops it
+  if (u_emmc.blocks_sent < u_emmc.bad_read_crc) u_emmc.bad_read_crc = 0;
+
+  reuse_round(0, 1'b0, 11, 4, 0.0, 5, 1'b0, 1'b0);
+  reuse_round(1, 1'b0, 12, 8, 20000.0, 1, 1'b0, 1'b1);
+  reuse_round(2, 1'b0, 5, 4, 5000.0, 8, 1'b0, 1'b0);
+  reuse_round(3, 1'b0, 8, 4, 2000.0, 4, 1'b1, 1'b1);
+  reuse_round(4, 1'b1, 8, 4, 3000.0, 3, 1'b0, 1'b0);
 endtask
