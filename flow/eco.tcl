@@ -41,6 +41,79 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "pad drivers sized up: $pad_drivers"
 
+# SRAM clock pins behind the registers'. The tree is balanced on placement estimates, and the routed wires can bring
+# an SRAM's clock pin in ahead of every register's, where it widens the skew that the specification bounds. Such an
+# SRAM gets a buffer of its own at the pin, the least delay from the list below that brings the pin level with the
+# earliest register; the read paths out of it give up that much.
+source flow/clocks.tcl
+set delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+proc rise_arrival {iterm} {
+  set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "no clock arrival at [[$iterm getInst] getName]"
+  }
+  return $arrival
+}
+set block [ord::get_db_block]
+set core_root [[[$block findInst core_clk_root] findITerm X] getNet]
+set register_earliest ""
+set macro_pins {}
+foreach net [clock_network $core_root] {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set pin_name [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[$master isBlock]} {
+      if {$pin_name eq "A_CLK"} {
+        lappend macro_pins $iterm
+      }
+      continue
+    }
+    if {$pin_name ne "CLK" || [string match *lgcp* [$master getName]]} {
+      continue
+    }
+    set arrival [rise_arrival $iterm]
+    if {$register_earliest eq "" || $arrival < $register_earliest} {
+      set register_earliest $arrival
+    }
+  }
+}
+puts [format "earliest register clock pin at %.3f ns" $register_earliest]
+set delayed 0
+foreach pin $macro_pins {
+  set macro [$pin getInst]
+  set arrival [rise_arrival $pin]
+  if {$arrival >= $register_earliest} {
+    continue
+  }
+  set name sram_clock_$delayed
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_cells 0]] $name]
+  set to [odb::dbNet_create $block ${name}_net]
+  $to setSigType CLOCK
+  set from [$pin getNet]
+  $pin disconnect
+  $pin connect $to
+  [$buffer findITerm A] connect $from
+  [$buffer findITerm X] connect $to
+  set box [$pin getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  foreach cell [lrange $delay_cells 1 end] {
+    if {[rise_arrival $pin] >= $register_earliest} {
+      break
+    }
+    replace_cell $name $cell
+  }
+  puts [format "%s clock pin %.3f ns, %.3f ns behind %s" [$macro getName] $arrival [rise_arrival $pin] \
+    [[$buffer getMaster] getName]]
+  incr delayed
+}
+puts "SRAM clock buffers: $delayed"
+detailed_placement
+global_connect
+
 # The SRAMs' output nets and their loads stay as placed through the setup repair. Sized up there, a load 200 um from
 # its pin moved away from its antenna diode and took the net past the outputs' 64 fF limit, and moving such loads
 # beside the pins crowded the pin channels.
