@@ -145,6 +145,10 @@ foreach object $held {
 }
 puts "SRAM output nets and loads held: [llength $released]"
 
+# Slews and loads on sign-off's parasitics, which judges them there. A bank's BIST data net, driven by a buf_2 from
+# 480 um away, ended 4% over its pins' slew limit when the routed wires were only repaired for timing.
+repair_design -slew_margin 10 -cap_margin 10
+
 # Setup first, then hold with its margin into the SRAMs, each ending with the cells legal. A first setup round at a
 # margin of 0.1 ns was taken back whole, as it ended worse than it began, so the margin rises in a second round.
 repair_timing -setup -setup_margin 0.05 -skip_gate_cloning
