@@ -23,20 +23,20 @@ kourou_udc_125,bench_data_packets_per_microframe,7.5
 kourou_udc_125,bench_emmc_sectors_per_microframe,8.37
 kourou_udc_125,bench_workload_end_ns,4.28393e+06
 kourou_udc_125,bench_workload_start_ns,3.28393e+06
-kourou_udc_125,cell_area_um2,979079
+kourou_udc_125,cell_area_um2,988995
 kourou_udc_125,core_area_um2,3.52417e+06
 kourou_udc_125,die_area_um2,6.76e+06
-kourou_udc_125,excepted_endpoints,3856
+kourou_udc_125,excepted_endpoints,3838
 kourou_udc_125,exceptions,47
-kourou_udc_125,hold_slack_ns,0.057541
+kourou_udc_125,hold_slack_ns,0.064358
 kourou_udc_125,max_delays_ns,596.333
 kourou_udc_125,multicycles,3
 kourou_udc_125,period_ns,8
-kourou_udc_125,power_mw,43.7924
-kourou_udc_125,setup_slack_ns,0.224825
-kourou_udc_125,synth_cells,33248
-kourou_udc_125,timed_endpoints,102996
-kourou_udc_125,wire_length_um,4.00718e+06
+kourou_udc_125,power_mw,43.5911
+kourou_udc_125,setup_slack_ns,0.066058
+kourou_udc_125,synth_cells,33253
+kourou_udc_125,timed_endpoints,102990
+kourou_udc_125,wire_length_um,3.91319e+06
 kourou_udc_eco1,bench_bulk_packets_per_microframe,30.5
 kourou_udc_eco1,bench_data_packets_per_microframe,7.75
 kourou_udc_eco1,bench_emmc_sectors_per_microframe,7.63
