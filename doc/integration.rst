@@ -206,7 +206,7 @@ release   IDCODE       change                                                 BS
                        five more bits); a fix in Metal1 to Metal4 alone
 3.0       44B55FFDh    release 2.1's function with the core at 125 MHz, a     ``doc/bsdl/kourou_udc_3_0.bsd``
                        new eMMC timing and a later reset release (see
-                       Release 3.0 on a board); signed off in closure_3_0e
+                       Release 3.0 on a board); signed off in closure_3_0h
 ========  ===========  =====================================================  ==============================
 
 Each revision has its own BSDL file, which differ only in the version bits of IDCODE_REGISTER. A file with the
@@ -500,14 +500,14 @@ the capture flops, from the edge with which the pad drives the pin (``flow/retur
 ``constraints/model.sdc`` then defines ``emmc_clk_return`` again, divided by 4 from ``core_clk`` on the same pad pin,
 as an ideal clock whose latency is their sum. The checks of ``emmc_cmd`` and ``emmc_dat`` come out against
 ``core_clk``, and the pin's own timing is the check less the forward delay that ``emmc_clk``'s own arc gives. At the
-slow corner the sum is 8.53 to 9.52 ns for the rising edge and 10.41 to 11.56 ns for the falling one, whose return
-path holds the pad's slower falling input (run ``views_3_0f``). ``model.sdc`` is read by this step alone and is not
+slow corner the sum is 8.69 to 9.67 ns for the rising edge and 10.52 to 11.68 ns for the falling one, whose return
+path holds the pad's slower falling input (run ``views_3_0h``). ``model.sdc`` is read by this step alone and is not
 one of the modes.
 
 The slow model of run ``views_3_0c`` (``make views`` on the build of ``closure_3_0c``, release 3.0's earlier layout)
 against sign-off's timing of the same ports, in the same session, is given below, with the returned clock's edge
 still ideal at the pin in both. This comparison was not made again on the present layout, whose views (run
-``views_3_0f``) passed the same read-back checks. The model's
+``views_3_0h``) passed the same read-back checks. The model's
 figures are looked up at the constraints' edges (3.5 ns for setup and clock-to-output, 0.5 ns for hold) and 8 pF.
 An eMMC check at the pin is the model's check less ``emmc_clk``'s forward delay (7.25 ns early, 8.08 ns late).
 

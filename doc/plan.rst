@@ -199,9 +199,9 @@ transfer, against the 6.0 ns bound             ``cmd_in_q``                  +4.
 
 At the pin's real edge the falling-edge captures' clock comes later by the pad's slower input, and their hold on the
 layout signed off before that edge was timed, that of ``closure_3_0e``, was -0.601 ns (slow) and -0.327 ns (fast).
-The timing ECO repairs it at that edge. On the signed-off layout of ``closure_3_0f`` the captures' hold is +1.919 ns
-(slow) and +0.669 ns (fast) for the falling-edge registers and +0.384 and +0.128 ns for the rising-edge ones, and their
-setup +1.266 and +4.203 ns, and +0.499 and +3.819 ns (run ``returned_clock_3_0f``). The hold buffers sit ahead of
+The timing ECO repairs it at that edge. On the signed-off layout of ``closure_3_0h`` the captures' hold is +1.739 ns
+(slow) and +0.641 ns (fast) for the falling-edge registers and +0.383 and +0.128 ns for the rising-edge ones, and their
+setup +1.159 and +4.216 ns, and +0.274 and +3.776 ns (run ``returned_clock_3_0h``). The hold buffers sit ahead of
 the point where a bit's rising and falling captures part, so the rising captures' setup pays for the falling ones'
 hold.
 
@@ -731,6 +731,11 @@ Clock insertion
 
 The insertion budget at the slow corner is 3.5 ns from the pad: about 0.3 ns for the pad, 0.5 ns for the 1.9 mm
 trunk, and 1.8 ns below the root through five fanout-8 levels and a clock gate. Skew is held to 0.6 ns.
+
+The tree is balanced on placement estimates, and the routed wires can bring an SRAM's clock pin in ahead of every
+register's. The timing ECO therefore times the clock pins on sign-off's extraction and gives such an SRAM a buffer
+at its pin, just enough to bring it level with the earliest register. The SRAM read path gives up that delay, about
+0.2 ns for a ``buf_2`` (run ``closure_3_0h``).
 
 Static IR drop
 --------------

@@ -253,3 +253,34 @@ mutant   case                                              clean RTL      mutant
 95       none, the probe that caught it reached inside     BENCH PASS     BENCH FAIL with the probe, 6,480 missed
          the design                                                       edges
 =======  ================================================  =============  ==========================================
+
+Release 3.0 with the data-in record bound to the pipe
+-----------------------------------------------------
+
+The whole run ``closure_3_0h`` on the sources that bind the sequencer's READ READY record to the data-in pipe's owner
+(``runs/faults_3_0c.rst``) drew a new sample, in which 28 of 30 and 18 of 20 were caught. Four mutants survived::
+
+    10  rtl/task_table.sv:890: bit 5 of '~abort' stuck at 1, in the logic of u_core.u_task.dout_failed_open
+    24  rtl/task_front.sv:102: bit 2 of a constant inverted in 'state <= IDLE;', in the logic of u_core.u_task.u_front.state
+    95  rtl/udc_reset.sv:31: u_core.u_emmc.u_dat.u_crc.scan_enable stuck at 0
+    99  rtl/msc_tx_seq.sv:486: u_core.u_msc.u_tx.our_ack inverted in 'our_ack && source == SOURCE_IU', in the logic of u_core.u_msc.u_tx.ready_entry
+
+Mutants 10, 24 and 95 are those above, 10 moved by the port added to ``task_table``. Mutant 99 loads ``ready_entry``
+with the entry of the last READ READY IU taken on every cycle but its ACK, while ``ready_valid`` still follows the ACK.
+``ready_entry`` then holds that IU's entry from the cycle after the sequencer takes it, where the mended RTL loads it
+at the ACK, and both hold the same entry from the ACK on. The two differ only while a READ READY IU is in flight or
+after one that was never ACKed. A READ READY IU in flight keeps the sequencer out of its idle state, where alone a
+data-in sector is taken, and the record of the pipe's previous owner has ended by then: that owner left the pipe
+before the IU could be formed, and the sequencer sent its last sector before it could take the IU. An IU is retried
+until its ACK and is given up only at a core abort, which clears ``ready_valid``, or dropped in the quiet window or in
+BOT, where no sector waits for a READ READY. So no run at the pins can tell the mutant from the RTL. This comes from
+reading the RTL. The mutant was also planted by hand in a copy (``ready_entry`` in a register of its own, loaded on
+``!abort && !our_ack && source == SOURCE_IU && is_read_ready``), and the uas, emmcerr, workload, longread, errors,
+resets and cmdq16 runs passed with it (``make bench-period PERIOD_NS=8.0`` in the copy, run ``mutant_99_planted``).
+
+=======  ================================================  =============  ==========================================
+mutant   case                                              clean RTL      mutant
+=======  ================================================  =============  ==========================================
+99       none, the record's entry differs only while no    BENCH PASS     seven UAS runs pass
+         sector can be taken
+=======  ================================================  =============  ==========================================

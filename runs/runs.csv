@@ -107,3 +107,16 @@ ci_36e622b,,CI,,,,,,,.ci/run on a clean checkout of 36e622b as the CI service ra
 closure_3_0g,pin_checks_3_0g.rst,sign-off,0.225,0.000,0.058,,0,979079,make signoff SIGNOFF_ARGS=--record -j 14 in a clean clone of 95938b5; SIGNOFF PASS kourou_udc_125 30 passed; the 19 recorded figures equal those of closure_3_0f; bench 17 of 17 (452 s of runs); mutants 28 of 30 and 19 of 20 (survivors 10 24 95); coverage 96.3% lines 93.4% branches; gatesim 24 of 24; faults 18 of 18 (discard_argument_bit caught by emmcerr with 9 errors; device_status_stall caught by enum with 1 error); power 43.79 mW; IR 0.178% and 0.127%; current density 30.6% of its limit; clock 2.511 ns and 0.504 ns; utilization 51.01%; 30 islands at 290.3 um
 returned_clock_3_0g,pin_checks_3_0g.rst,report,,,0.669,,,,make returned-clock in make signoff of closure_3_0g on its extraction; PASS at slow typ fast with the figures of returned_clock_3_0f (falling-capture hold +1.919 +1.087 +0.669; rising-capture setup +0.499 +2.590 +3.819)
 release_3_0g,pin_checks_3_0g.rst,release,,,,,,,make release RELEASE_ARGS=-j 14 on the build of closure_3_0g in its clone at 95938b5; SIGNOFF PASS kourou_udc_125 31 passed; record 21 of 21 compared; faults 18 of 18; mutants 2 of 2 (survivors 10 24 95); bench 17 of 17
+ci_c949146,,CI,,,,,,,.ci/run on a clean checkout of c949146 as the CI service ran it; passed in 928 s
+entry_reuse_before,faults_3_0c.rst,bench,,,,,,,make bench-period PERIOD_NS=8.0 BENCH_RUNS=emmcerr on a copy of e7ba732 with the RTL of c949146; FAIL with 6 errors (failed_entry_reuse rounds 1 to 4: no READ READY in 250 us and a sector on EP3 before READ READY); round 5 (write) passes
+bench_3_0h_simulator,faults_3_0c.rst,bench,,,,,,,make bench-period PERIOD_NS=8.0 on e7ba732; 12 of 12 runs PASS; emmcerr 33.5 s wall
+layout_3_0h_first,faults_3_0c.rst,layout,,,,,0,,make build/flow/7_eco.gds and the own checks in a clone of d970d8f; clock check FAIL core_clk insertion 2.564 ns skew 0.649 ns (ctx_prog SRAM at 1.915 ns and the parser's gated branch at 2.564 ns); scan x-check netlist bench BSDL pinout utilization 51.19% signal layers and islands (30 and 290.4 um) PASS
+slack_3_0h_first,faults_3_0c.rst,sign-off (slack),0.152,,0.064,,,,signoff run --only parasitics slack -j 6 on layout_3_0h_first; slack 84 of 84
+eco_sram_clock,faults_3_0c.rst,ECO,0.055,0.000,0.065,,0,,flow/eco.tcl of f747084 on the 6_final of layout_3_0h_first; six SRAM clock buffers (ctx_prog dlygate4sd1_1 and five buf_2); clock check insertion 2.563 ns skew 0.490 ns; 7_eco.def byte-identical to that of closure_3_0h_stopped
+closure_3_0h_stopped,faults_3_0c.rst,sign-off,0.152,,0.064,,,,make signoff SIGNOFF_ARGS=--record -j 14 in a clean clone of f747084; electrical FAIL 33 of 37 (slew at bank 1 A_BIST_DIN[12] and [13] 0.620 ns against 0.595 ns at the slow corner in every mode); bench 17 of 17; stopped before drc lvs mutants and faults ended
+eco_slew,faults_3_0c.rst,ECO,0.055,0.000,0.065,,0,,flow/eco.tcl of 48c7996 on the same 6_final; repair_design at 10% margin resized 36 cells and buffered 37 nets; router 0 violations; clock check insertion 2.563 ns skew 0.490 ns
+slack_3_0h,faults_3_0c.rst,sign-off (slack),0.066,,0.064,,,,signoff run --only parasitics electrical slack -j 4 on eco_slew; electrical 37 of 37; slack 84 of 84; worst setup task table 0.066 ns and bank 0 read 0.095 ns
+views_3_0h,,views,,,,,,,make -k views THREADS=3 on eco_slew with the extraction of slack_3_0h; GDS LEF SPEF (three corners) and Liberty (three corners 275 arc sets each) all read back with PASS; slow return latency sums rise 8.69 to 9.67 ns fall 10.52 to 11.68 ns
+mutant_99_planted,mutant_survivors.rst,bench,,,,,,,make bench-period PERIOD_NS=8.0 on a copy of e7ba732 with mutant 99 of closure_3_0h planted by hand (ready_entry loaded on !abort && !our_ack && source == SOURCE_IU && is_read_ready); uas emmcerr workload longread errors resets cmdq16 PASS
+closure_3_0h,faults_3_0c.rst,sign-off,0.066,0.000,0.064,,0,988995,make signoff SIGNOFF_ARGS=--record -j 14 in a clean clone of 48c7996; SIGNOFF PASS kourou_udc_125 30 passed; own clock check insertion 2.563 ns skew 0.490 ns; utilization 51.29%; islands 30 and 290.4 um; bench 17 of 17 (272 s of runs); mutants 28 of 30 and 18 of 20 (survivors 10 24 95 99); coverage 96.3% lines 93.4% branches; gatesim 24 of 24; faults 18 of 18; power 43.59 mW (21.45 mW in pads); IR 0.179% and 0.145%; current density 31.8% of its limit; 7_eco.def byte-identical to that of eco_slew; record 887f327
+returned_clock_3_0h,faults_3_0c.rst,report,,,0.641,,,,make returned-clock in make signoff of closure_3_0h on its extraction; PASS at slow typ fast; falling-capture hold +1.739 +1.007 +0.641 and setup +1.159 +3.072 +4.216; rising-capture hold +0.383 +0.226 +0.128 and setup +0.274 +2.469 +3.776
