@@ -153,4 +153,7 @@ What was not done
 
 - The protocol models were not changed or run again for this rule (*kourou-udc protocol models*). The message model
   has no failed device task.
-- No release run (``make release``) was made on the ``closure_3_0h`` build.
+- No release run (``make release``) passed on the ``closure_3_0h`` build. The one started there
+  (``release_3_0h_stopped``, ``make release RELEASE_ARGS="-j 14"`` in its clone at ``887f327``) passed every check up
+  to its mutants and goals, and was then killed by the machine's memory limit while a CI run shared the machine, before
+  its faults, record and release checks. It was not run again.

@@ -50,22 +50,23 @@ because their records were committed after them: at ``67762b0`` ``runs/signoff.c
      - ``SIGNOFF PASS kourou_udc_eco2``, 31 passed (run ``closure_2_1b``); release run 32 passed (run ``release_2_1``)
      - ``build/eco/8_eco``, 34B55FFDh
    * - 3.0
-     - ``95938b5``
-     - ``039f14d``
+     - ``48c7996``
+     - ``887f327``
      - ``signoff/kourou_udc_125.toml``
-     - ``SIGNOFF PASS kourou_udc_125: 30 passed`` (run ``closure_3_0g``); release run 31 passed (run ``release_3_0g``)
+     - ``SIGNOFF PASS kourou_udc_125: 30 passed`` (run ``closure_3_0h``); no release run (``release_3_0h_stopped`` was killed before its faults and record checks)
      - ``build/flow/7_eco``, 44B55FFDh
 
-Release 3.0 is built by ``make signoff`` at ``95938b5`` or at a later commit of main that leaves the RTL, the
+Release 3.0 is built by ``make signoff`` at ``48c7996`` or at a later commit of main that leaves the RTL, the
 testbench, the sign-off configuration, the modes' constraints and the layout's scripts as they are there (the later
-commits change records and documents). ``95938b5`` adds two checks to the testbench and two faults to the sign-off
-configuration (``runs/pin_checks_3_0g.rst``), and leaves the RTL, the constraints and the layout's scripts as they
-were at ``949e680``. The layout that ``closure_3_0g`` built there (run with ``--record``) gave the 19 recorded figures
-of ``closure_3_0f`` to the last digit, so ``runs/signoff.csv`` keeps the row of the record commit ``039f14d``. The
-layout of ``closure_3_0e`` (``478c886``, record ``52d124b``) is superseded: its eMMC captures miss hold at the
-returned clock's real edge (``runs/returned_edge_3_0f.rst``). Release 3.0's first layout, built from ``19e0f44`` and
-signed off in ``closure_3_0c`` with its release run ``release_3_0`` (record ``0ea946d``), is superseded too: two
-faults of its RTL are mended since (``runs/faults_3_0b.rst``).
+commits change records and documents). ``48c7996`` holds the mend of the data-in sequencer's READ READY record, the
+case ``failed_entry_reuse`` and the timing ECO's SRAM clock buffers and slew repair (``runs/faults_3_0c.rst``). The
+layout that ``closure_3_0h`` built there (run with ``--record``) gave the record ``887f327``. The layout of
+``closure_3_0g`` (``95938b5``, record ``039f14d``, the same as ``closure_3_0f`` at ``949e680``) is superseded: its RTL
+keeps the READ READY record of a read that failed after it, and the next read given that read's entry never gets its
+own READ READY. The layout of ``closure_3_0e`` (``478c886``, record ``52d124b``) is superseded too: its eMMC captures
+miss hold at the returned clock's real edge (``runs/returned_edge_3_0f.rst``). Release 3.0's first layout, built from
+``19e0f44`` and signed off in ``closure_3_0c`` with its release run ``release_3_0`` (record ``0ea946d``), is
+superseded as well: two faults of its RTL are mended since (``runs/faults_3_0b.rst``).
 
 At ``e6895f3`` ``make signoff`` builds release 1.0 and signs it off. At ``67762b0`` it rebuilds release 1.0, checks it
 against the checksums of its signed-off build, makes release 1.1 from it by the functional ECO and signs that off

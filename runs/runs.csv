@@ -120,3 +120,4 @@ views_3_0h,,views,,,,,,,make -k views THREADS=3 on eco_slew with the extraction 
 mutant_99_planted,mutant_survivors.rst,bench,,,,,,,make bench-period PERIOD_NS=8.0 on a copy of e7ba732 with mutant 99 of closure_3_0h planted by hand (ready_entry loaded on !abort && !our_ack && source == SOURCE_IU && is_read_ready); uas emmcerr workload longread errors resets cmdq16 PASS
 closure_3_0h,faults_3_0c.rst,sign-off,0.066,0.000,0.064,,0,988995,make signoff SIGNOFF_ARGS=--record -j 14 in a clean clone of 48c7996; SIGNOFF PASS kourou_udc_125 30 passed; own clock check insertion 2.563 ns skew 0.490 ns; utilization 51.29%; islands 30 and 290.4 um; bench 17 of 17 (272 s of runs); mutants 28 of 30 and 18 of 20 (survivors 10 24 95 99); coverage 96.3% lines 93.4% branches; gatesim 24 of 24; faults 18 of 18; power 43.59 mW (21.45 mW in pads); IR 0.179% and 0.145%; current density 31.8% of its limit; 7_eco.def byte-identical to that of eco_slew; record 887f327
 returned_clock_3_0h,faults_3_0c.rst,report,,,0.641,,,,make returned-clock in make signoff of closure_3_0h on its extraction; PASS at slow typ fast; falling-capture hold +1.739 +1.007 +0.641 and setup +1.159 +3.072 +4.216; rising-capture hold +0.383 +0.226 +0.128 and setup +0.274 +2.469 +3.776
+release_3_0h_stopped,faults_3_0c.rst,release,,,,,,,make release RELEASE_ARGS=-j 14 on the build of closure_3_0h in its clone at 887f327; every check up to mutants (2 of 2 with survivors 10 24 95 99) and goals passed; killed by the machine's memory limit while a CI run shared the machine, before its faults record and release checks; not run again
